@@ -1,0 +1,329 @@
+// One lane's front end, from the header input register (H0) to the member index (H7). The header
+// is matched against the locator blocks, its destination shifted and its inner header located, and
+// the selected fields form the key, which is hashed in two CRC stages. The member index combines
+// the hash with the group entry that the lane's group table copy returns at H2.
+module ecmp_lane (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+
+  input  logic              hdr_valid,
+  input  logic [19:0]       hdr_flow_label,
+  input  logic [127:0]      hdr_dst,
+  input  logic [7:0]        hdr_next_header,
+  input  logic [383:0]      hdr_bytes,
+  input  logic [9:0]        hdr_group,
+
+  input  logic [31:0]       seed,
+  input  logic [15:0][63:0] locator_prefix,
+  input  logic [15:0]       locator_enable,
+  input  logic [15:0][1:0]  locator_length,
+
+  output logic              group_lookup_valid,
+  output logic [9:0]        group_lookup_index,
+  input  logic [31:0]       group_entry,
+
+  output logic              member_valid,
+  output logic [12:0]       member_index,
+  output logic [15:0]       member_hash
+);
+
+  localparam int ENTRY_BITS = 27;
+
+  logic [6:0] stage_valid;
+
+  logic         clock_h0;
+  logic [127:0] destination_h0;
+  logic [19:0]  flow_label_h0;
+  logic [7:0]   next_header_h0;
+  logic [383:0] bytes_h0;
+  logic [9:0]   group_h0;
+
+  logic         block_match;
+  logic [1:0]   block_length;
+  logic         inner_ipv6;
+  logic         inner_ipv4;
+  logic         inner_transport;
+  logic         inner_after_srh;
+  logic [7:0]   transport_protocol;
+
+  logic         clock_h1;
+  logic [127:0] destination_h1;
+  logic [19:0]  flow_label_h1;
+  logic [383:0] bytes_h1;
+  logic         block_match_h1;
+  logic [1:0]   block_length_h1;
+  logic         inner_ipv6_h1;
+  logic         inner_ipv4_h1;
+  logic         inner_transport_h1;
+  logic         inner_after_srh_h1;
+  logic [7:0]   transport_protocol_h1;
+
+  logic [127:0] shifted;
+  logic [5:0]   offset_select;
+
+  logic         clock_h2;
+  logic [127:0] shifted_h2;
+  logic [19:0]  flow_label_h2;
+  logic [383:0] bytes_h2;
+  logic         inner_ipv6_h2;
+  logic         inner_ipv4_h2;
+  logic         inner_transport_h2;
+  logic [5:0]   offset_select_h2;
+  logic [7:0]   transport_protocol_h2;
+
+  logic [127:0] inner_source;
+  logic [127:0] inner_destination;
+  logic [7:0]   protocol;
+  logic [11:0]  port_select;
+
+  logic                  clock_h3;
+  logic [127:0]          shifted_h3;
+  logic [19:0]           flow_label_h3;
+  logic [127:0]          inner_source_h3;
+  logic [127:0]          inner_destination_h3;
+  logic [7:0]            protocol_h3;
+  logic [11:0]           port_select_h3;
+  logic [383:0]          bytes_h3;
+  logic [ENTRY_BITS-1:0] entry_h3;
+
+  logic [443:0] key;
+
+  logic                  clock_h4;
+  logic [443:0]          key_h4;
+  logic [ENTRY_BITS-1:0] entry_h4;
+
+  logic                  clock_h5;
+  logic [ENTRY_BITS-1:0] entry_h5;
+
+  logic                  clock_h6;
+  logic [15:0]           hash_h6;
+  logic [12:0]           base_h6;
+  logic [12:0]           size_h6;
+
+  logic [12:0] member;
+  logic        clock_h7;
+
+  // Stage valid bits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+      member_valid <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[5:0], hdr_valid};
+      member_valid <= stage_valid[6];
+    end
+  end
+
+  // H0 input register
+  ecmp_clock_gate u_gate_h0 (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h0)
+  );
+
+  always_ff @(posedge clock_h0) begin
+    destination_h0 <= hdr_dst;
+    flow_label_h0 <= hdr_flow_label;
+    next_header_h0 <= hdr_next_header;
+    bytes_h0 <= hdr_bytes;
+    group_h0 <= hdr_group;
+  end
+
+  assign group_lookup_valid = stage_valid[0];
+  assign group_lookup_index = group_h0;
+
+  // H1 block match and header decode
+  ecmp_locator_match u_locator_match (
+    .destination    (destination_h0[127:64]),
+    .locator_prefix (locator_prefix),
+    .locator_enable (locator_enable),
+    .locator_length (locator_length),
+    .block_match    (block_match),
+    .block_length   (block_length)
+  );
+
+  ecmp_header_decode u_header_decode (
+    .next_header        (next_header_h0),
+    .srh_next_header    (bytes_h0[383:376]),
+    .routing_type       (bytes_h0[367:360]),
+    .inner_ipv6         (inner_ipv6),
+    .inner_ipv4         (inner_ipv4),
+    .inner_transport    (inner_transport),
+    .inner_after_srh    (inner_after_srh),
+    .transport_protocol (transport_protocol)
+  );
+
+  ecmp_clock_gate u_gate_h1 (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h1)
+  );
+
+  always_ff @(posedge clock_h1) begin
+    destination_h1 <= destination_h0;
+    flow_label_h1 <= flow_label_h0;
+    bytes_h1 <= bytes_h0;
+    block_match_h1 <= block_match;
+    block_length_h1 <= block_length;
+    inner_ipv6_h1 <= inner_ipv6;
+    inner_ipv4_h1 <= inner_ipv4;
+    inner_transport_h1 <= inner_transport;
+    inner_after_srh_h1 <= inner_after_srh;
+    transport_protocol_h1 <= transport_protocol;
+  end
+
+  // H2 shift and inner offset
+  ecmp_destination_shift u_destination_shift (
+    .destination  (destination_h1),
+    .block_match  (block_match_h1),
+    .block_length (block_length_h1),
+    .shifted      (shifted)
+  );
+
+  // The SRH spans (HdrExtLen + 1) * 8 bytes, HdrExtLen being byte 1. From HdrExtLen 5 on the
+  // inner header starts beyond byte 47, so no offset bit is set.
+  always_comb begin
+    offset_select = '0;
+    if (!inner_after_srh_h1) begin
+      offset_select[0] = 1'b1;
+    end
+    for (int offset = 1; offset < 6; offset++) begin
+      if (inner_after_srh_h1 && bytes_h1[375:368] == 8'(offset - 1)) begin
+        offset_select[offset] = 1'b1;
+      end
+    end
+  end
+
+  ecmp_clock_gate u_gate_h2 (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h2)
+  );
+
+  always_ff @(posedge clock_h2) begin
+    shifted_h2 <= shifted;
+    flow_label_h2 <= flow_label_h1;
+    bytes_h2 <= bytes_h1;
+    inner_ipv6_h2 <= inner_ipv6_h1;
+    inner_ipv4_h2 <= inner_ipv4_h1;
+    inner_transport_h2 <= inner_transport_h1;
+    offset_select_h2 <= offset_select;
+    transport_protocol_h2 <= transport_protocol_h1;
+  end
+
+  // H3 inner select
+  ecmp_inner_select u_inner_select (
+    .header_bytes       (bytes_h2),
+    .inner_ipv6         (inner_ipv6_h2),
+    .inner_ipv4         (inner_ipv4_h2),
+    .inner_transport    (inner_transport_h2),
+    .offset_select      (offset_select_h2),
+    .transport_protocol (transport_protocol_h2),
+    .inner_source       (inner_source),
+    .inner_destination  (inner_destination),
+    .protocol           (protocol),
+    .port_select        (port_select)
+  );
+
+  ecmp_clock_gate u_gate_h3 (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h3)
+  );
+
+  always_ff @(posedge clock_h3) begin
+    shifted_h3 <= shifted_h2;
+    flow_label_h3 <= flow_label_h2;
+    inner_source_h3 <= inner_source;
+    inner_destination_h3 <= inner_destination;
+    protocol_h3 <= protocol;
+    port_select_h3 <= port_select;
+    bytes_h3 <= bytes_h2;
+    entry_h3 <= group_entry[ENTRY_BITS-1:0];
+  end
+
+  // H4 key register
+  ecmp_key_build u_key_build (
+    .shifted_destination (shifted_h3),
+    .flow_label          (flow_label_h3),
+    .inner_source        (inner_source_h3),
+    .inner_destination   (inner_destination_h3),
+    .protocol            (protocol_h3),
+    .header_bytes        (bytes_h3),
+    .port_select         (port_select_h3),
+    .key                 (key)
+  );
+
+  ecmp_clock_gate u_gate_h4 (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h4)
+  );
+
+  always_ff @(posedge clock_h4) begin
+    key_h4 <= key;
+    entry_h4 <= entry_h3;
+  end
+
+  // H5 and H6 hash, with the group entry beside it
+  ecmp_crc32 u_crc32 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .key_valid     (stage_valid[4]),
+    .partial_valid (stage_valid[5]),
+    .key           (key_h4),
+    .seed          (seed),
+    .hash_half     (entry_h5[26]),
+    .hash16        (hash_h6)
+  );
+
+  ecmp_clock_gate u_gate_h5 (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h5)
+  );
+
+  always_ff @(posedge clock_h5) begin
+    entry_h5 <= entry_h4;
+  end
+
+  ecmp_clock_gate u_gate_h6 (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h6)
+  );
+
+  always_ff @(posedge clock_h6) begin
+    base_h6 <= entry_h5[12:0];
+    size_h6 <= entry_h5[25:13];
+  end
+
+  // H7 member index
+  ecmp_member_index u_member_index (
+    .hash16 (hash_h6),
+    .base   (base_h6),
+    .size   (size_h6),
+    .member (member)
+  );
+
+  ecmp_clock_gate u_gate_h7 (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (clock_h7)
+  );
+
+  always_ff @(posedge clock_h7) begin
+    member_index <= member;
+    member_hash <= hash_h6;
+  end
+
+endmodule
