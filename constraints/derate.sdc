@@ -1,0 +1,11 @@
+# On-chip variation
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have only a typical view, so their arcs take twice the margin of the cells.
+set macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
