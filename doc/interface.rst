@@ -39,8 +39,8 @@ port                   width       dir  function
 ``cfg_out_data``       64          out  beat
 ``cfg_out_last``       1           out  last beat of a response
 ``scan_en``            1           in   scan shift enable, low in functional mode
-``scan_in``            16          in   scan chain inputs
-``scan_out``           16          out  scan chain outputs, low until the chains are stitched
+``scan_in``            21          in   scan chain inputs
+``scan_out``           21          out  scan chain outputs, low until the chains are stitched
 =====================  ==========  ===  =====================================================
 
 Each lane carries 551 header bits with its valid and 55 result bits. The outer
@@ -87,8 +87,10 @@ The master may hold ``cfg_out_ready`` low for any time, and ``cfg_in_valid`` low
 between beats.
 
 With idle lanes, a register write takes the next packet 3 edges after its data
-beat, a member write about 4, a group write about 13, and a read returns
-its response header within about 6 edges. Under full traffic, writes and reads
+beat, a member write 5, a group write 13, and a read returns its response
+header within about 6 edges. A read response leaves one idle cycle between its
+header beat and its data beat, and ``cfg_in_ready`` rises at the edge after the
+last response beat is transferred. Under full traffic, writes and reads
 wait for a free macro cycle in each copy, as the specification describes.
 
 Requests that meet

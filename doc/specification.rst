@@ -37,7 +37,7 @@ H2      shift and offsets   active micro-SID, shifted destination, inner offset;
 H3      inner select        inner source, destination and protocol
 H4      key                 L4 ports, 444-bit key
 H5      CRC stage 1         partial XOR trees of the key; seed term
-H6      CRC stage 2         32-bit hash
+H6      CRC stage 2         32-bit hash; the half that the group entry selects
 H7      member index        ``base + ((hash16 * size) >> 16)`` modulo 8192
 H8      member request      lane request register beside the crossbar
 H9      bank group address  request routed to the bank group that serves the lane
@@ -142,8 +142,11 @@ When the fragment bytes ``B(O+6)`` and ``B(O+7)`` lie beyond byte 47, the
 transport offset does too, so ports are absent anyway.
 
 The offset ``L`` after an SRH is a multiple of 8 from 8 up to 2048. When
-``L`` is 48 or more, every inner field is absent. Where the inner header is
-"none", the protocol, addresses and ports are all zero.
+``L`` is 48 or more, every field of an inner IP header and every port is
+absent. A transport protocol named by the SRH Next Header (6, 17 or 132) still
+enters the key as the protocol, as the outer Next Header does, because it is
+read from byte 0. Where the inner header is "none", the protocol, addresses and
+ports are all zero.
 
 Key and hash
 ------------
@@ -245,9 +248,9 @@ Every copy of a table (each bank group, and each lane's pair of group macros)
 has a pending-write register that holds one word, its word address and a valid
 bit. A configuration write loads the pending registers of all copies at the
 same edge. From the next cycle on, every lookup of that word in any copy takes
-the new data from the pending register (an address compare in the cycle before
-the SRAM edge, and a bypass multiplexer at the data register), so a write
-becomes visible to all lanes at one edge.
+the new data from the pending register (an address compare ahead of the SRAM
+edge, and a bypass multiplexer at the data register), so a write becomes
+visible to all lanes at one edge.
 
 Each copy then writes its macro in the first cycle in which its own lookup does
 not need that macro: the lookup is invalid, reads the other macros, is served
@@ -265,7 +268,10 @@ lookup read from its macros. A lookup of that same word is served from the
 hold, and the macro is left free for a drain or a configuration read. The hold
 is cleared at every pending load and every drain of its copy, a hold fill for
 the pending word is dropped, and a pending word always takes priority over the
-hold. With the hold, traffic that repeats one word never blocks a write or a
+hold. A lookup of the word that the lookup one cycle ahead reads from the macro
+also counts as a hold hit, since that word lands in the hold at its own macro
+edge. So a write under traffic that repeats one word of the same macro drains
+two cycles after its load. With the hold, traffic that repeats one word never blocks a write or a
 read, and a drain is held back only by traffic that reads different words of
 the pending word's macro in every cycle. A write that is held back stays
 visible through the bypass, and the configuration channel waits for it.
@@ -283,8 +289,8 @@ Configuration reads
 A read of member copy ``c`` waits for a cycle in which bank group ``c``'s lookup
 does not need the macro that holds the word, reads it through a second entry
 and macro select into a configuration read register, and returns that entry. A
-read of group copy ``c`` does the same with lane ``c``'s macro pair. A read that
-has found no free cycle 64 cycles after it was issued ends with a BUSY response.
+read of group copy ``c`` does the same with lane ``c``'s macro pair. A read whose
+word has not come back 64 cycles after it started ends with a BUSY response.
 Under any traffic that spreads over more than one word of a macro this happens
 only in contrived patterns, and a read repeated later finds its slot.
 
@@ -432,8 +438,9 @@ Scan and clock gating
 ---------------------
 
 The block is full scan with clock gating. Every flip-flop is replaced by a scan
-flip-flop after synthesis and stitched into ``N`` chains of at most 1,000 flops
-(``N`` = 16, the flop count over 950 rounded up at the first synthesis). The
+flip-flop after synthesis and stitched into ``N`` chains of at most 1,000 flops.
+``N`` is 21, the flop count of the first synthesis (19,134) over 950, rounded
+up. The
 ports ``scan_en``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` stand in the RTL,
 with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
 
