@@ -7,14 +7,18 @@
     "rtl/ecmp_reset_tree.sv",
     "rtl/ecmp_register_file.sv",
     "rtl/ecmp_config_engine.sv",
+    "rtl/ecmp_locator_compare.sv",
     "rtl/ecmp_locator_match.sv",
     "rtl/ecmp_header_decode.sv",
     "rtl/ecmp_destination_shift.sv",
     "rtl/ecmp_inner_select.sv",
     "rtl/ecmp_key_build.sv",
     "rtl/ecmp_crc32.sv",
+    "rtl/ecmp_carry_save_level.sv",
+    "rtl/ecmp_booth_recode.sv",
     "rtl/ecmp_member_index.sv",
     "rtl/ecmp_lane.sv",
+    "rtl/ecmp_member_resolve.sv",
     "rtl/ecmp_group_copy.sv",
     "rtl/ecmp_bank_group.sv",
     "rtl/ecmp_crossbar.sv",

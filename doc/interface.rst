@@ -123,5 +123,5 @@ reset in a response                      the response is cut without its ``last`
 first cycle after reset                  headers and beats are accepted in the cycle that ends at the
                                          third edge after ``rst_n`` is sampled high, and not a cycle before
 several locator blocks match             the lowest block number wins
-lookup and configuration read, one macro the lookup has the macro; the read takes a later free cycle
+lookup and read on one macro             the lookup has the macro; the read takes a later free cycle
 =======================================  ==============================================================

@@ -30,16 +30,18 @@ cycles, and every lane accepts a header in every cycle.
 edge    stage               work done before this edge, registered at it
 ======  ==================  =========================================================
 H0      input               all header fields, beside the west pins
-H1      block match         16 masked compares; outer Next Header and SRH decode;
-                            the group table captures the group word address
-H2      shift and offsets   active micro-SID, shifted destination, inner offset;
-                            group entry registered
+H1      block match         16 masked compares, with the block lengths sampled; outer
+                            Next Header and SRH decode; the group table captures the
+                            group word address
+H2      shift and offsets   lowest matching block, active micro-SID, shifted
+                            destination, inner offset; group entry registered
 H3      inner select        inner source, destination and protocol
 H4      key                 L4 ports, 444-bit key
 H5      CRC stage 1         partial XOR trees of the key; seed term
-H6      CRC stage 2         32-bit hash; the half that the group entry selects
-H7      member index        ``base + ((hash16 * size) >> 16)`` modulo 8192
-H8      member request      lane request register beside the crossbar
+H6      CRC stage 2         32-bit hash; the half that the group entry selects; the
+                            size recoded as radix-4 Booth digits
+H7      member index        ``base + ((hash16 * size) >> 16)`` as a sum and a carry
+H8      member request      sum and carry added; lane request register at the crossbar
 H9      bank group address  request routed to the bank group that serves the lane
 H10     SRAM                the member macro captures its address
 H11     bank group data     entry select, macro select, write bypass
@@ -311,19 +313,19 @@ bits        field
 [15:0]      address
 ==========  =====================================================
 
-======  =============  =====  =========================================================
-code    opcode         beats  address and data
-======  =============  =====  =========================================================
-1       register write 2      register address [7:0]; data beat holds the value
-2       register read  1      register address [7:0]
-3       group write    2      group word address [8:0]; data beat holds entry
-                              ``2w`` in [31:0] and ``2w+1`` in [63:32]
-4       group read     1      group word address [8:0] of copy ``copy``
-5       member write   3      member word address [10:0]; the first data beat holds
-                              entries 0 and 1 of the word, the second entries 2 and 3
-                              (entry ``2n`` in [31:0], ``2n+1`` in [63:32])
-6       member read    1      member index [12:0] of copy ``copy``
-======  =============  =====  =========================================================
+======  ==============  =====  =========================================================
+code    opcode          beats  address and data
+======  ==============  =====  =========================================================
+1       register write  2      register address [7:0]; data beat holds the value
+2       register read   1      register address [7:0]
+3       group write     2      group word address [8:0]; data beat holds entry
+                               ``2w`` in [31:0] and ``2w+1`` in [63:32]
+4       group read      1      group word address [8:0] of copy ``copy``
+5       member write    3      member word address [10:0]; the first data beat holds
+                               entries 0 and 1 of the word, the second entries 2 and 3
+                               (entry ``2n`` in [31:0], ``2n+1`` in [63:32])
+6       member read     1      member index [12:0] of copy ``copy``
+======  ==============  =====  =========================================================
 
 Address bits above the widths given are ignored, so every table address is
 valid. The copy number of a read must be below ``LANES``, and it is ignored by

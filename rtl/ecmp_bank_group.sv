@@ -36,11 +36,11 @@ module ecmp_bank_group #(
   logic [10:0]  pending_address;
   logic [127:0] pending_data;
   logic         hold_valid;
-  logic [10:0]  hold_address;
   logic [127:0] hold_data;
   logic         fill;
   logic         drain;
-  logic [10:0]  access_word;
+  logic [10:0]  match_word;
+  logic         address_valid;
 
   // State after the next edge
   logic        lookup_needs_macro;
@@ -48,16 +48,15 @@ module ecmp_bank_group #(
   logic        pending_valid_next;
   logic        fill_next;
   logic        hold_valid_next;
-  logic [10:0] hold_address_next;
 
   // A word read at the edge that loads the pending register is the old word, so it never fills the hold.
   assign pending_valid_next = write_load | (pending_valid & ~drain);
   assign fill_next = lookup_needs_macro & ~(write_load & (write_address == lookup_word));
   assign hold_valid_next = ~(write_load | drain) & (fill | hold_valid);
-  assign hold_address_next = fill ? access_word : hold_address;
 
   // Request source
   logic [10:0] request_word;
+  logic [10:0] hold_word;
   logic        request_pending_match;
   logic        request_hold_match;
 
@@ -65,14 +64,16 @@ module ecmp_bank_group #(
   // register reaches the macro pins through a few gates. A request is matched against the word
   // that the lookup ahead is reading, which fills the hold at the edge at which this one reaches
   // the macros. That data survives a hold clear at the same edge and is never the pending word.
+  // The match word takes every valid lookup word, filling or not, to keep the fill decision off the
+  // compare. A valid lookup that does not fill either hits the hold with the same word or clears it
+  // (a bypass hit always drains, and a load clears).
   assign request_word = request_member[12:2];
+  assign hold_word = address_valid ? lookup_word : match_word;
   assign request_pending_match = write_load ? (request_word == write_address)
                                             : (pending_valid & ~drain & (request_word == pending_address));
-  assign request_hold_match = fill_next ? (request_word == lookup_word)
-                                        : (hold_valid_next & (request_word == hold_address_next));
+  assign request_hold_match = (fill_next | hold_valid_next) & (request_word == hold_word);
 
   // Bank group address register (H9)
-  logic        address_valid;
   logic [7:0]  address_macro;
   logic        address_bypass;
   logic        address_hold;
@@ -80,13 +81,17 @@ module ecmp_bank_group #(
   logic [12:0] address_member;
   logic [1:0]  address_lane;
 
+  // The macro is decoded with an AND rather than a shift, so that the unknown member of an invalid
+  // request leaves every select low in simulation.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       address_valid <= 1'b0;
       address_macro <= '0;
     end else begin
       address_valid <= request_valid;
-      address_macro <= {7'd0, request_valid} << request_member[4:2];
+      for (int m = 0; m < MACROS; m++) begin
+        address_macro[m] <= request_valid & (request_member[4:2] == 3'(m));
+      end
     end
   end
 
@@ -96,6 +101,7 @@ module ecmp_bank_group #(
     address_served <= request_pending_match | request_hold_match;
     address_member <= request_member;
     address_lane <= request_lane;
+    match_word <= hold_word;
   end
 
   logic [7:0]  lookup_row;
@@ -109,6 +115,10 @@ module ecmp_bank_group #(
   assign lookup_needs_macro = address_valid & ~address_served;
   assign bypass_hit = address_valid & address_bypass;
   assign hold_hit = address_valid & address_hold;
+
+  // The drain is taken from the registers, not from the macro write enables, because lookup_select
+  // also drives every macro's address and data selects.
+  assign drain = pending_valid & ~(lookup_needs_macro & (address_member[4:2] == pending_address[2:0]));
 
   // Pending write
   logic [2:0] pending_macro;
@@ -174,20 +184,23 @@ module ecmp_bank_group #(
   end
 
   // Macro ports, lookup before drain before configuration read
-  logic [MACROS-1:0][127:0] macro_read_data;
-  logic [MACROS-1:0]        drain_select;
   logic [MACROS-1:0]        read_select;
+  logic [MACROS-1:0][31:0]  macro_entry;
+  logic [MACROS-1:0][127:0] macro_fill;
+  logic [MACROS-1:0][31:0]  macro_read;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    logic       drain_wanted;
-    logic       read_wanted;
-    logic       macro_enable;
-    logic [7:0] other_row;
-    logic [7:0] macro_address;
+    logic         drain_wanted;
+    logic         drain_select;
+    logic         read_wanted;
+    logic         macro_enable;
+    logic [7:0]   other_row;
+    logic [7:0]   macro_address;
+    logic [127:0] read_word;
 
     assign drain_wanted = pending_valid & (pending_macro == 3'(m));
     assign read_wanted = read_waiting & read_macro[m];
-    assign drain_select[m] = drain_wanted & ~lookup_select[m];
+    assign drain_select = drain_wanted & ~lookup_select[m];
     assign read_select[m] = read_wanted & ~drain_wanted & ~lookup_select[m];
     assign macro_enable = reset_n & (lookup_select[m] | drain_wanted | read_wanted);
     assign other_row = drain_wanted ? pending_row : read_row;
@@ -197,23 +210,46 @@ module ecmp_bank_group #(
       .clk          (clk),
       .scan_en      (scan_en),
       .enable       (macro_enable),
-      .write_enable (drain_select[m]),
+      .write_enable (drain_select),
       .address      (macro_address),
       .write_data   (pending_data),
-      .read_data    (macro_read_data[m])
+      .read_data    (read_word)
     );
+
+    // Data selects beside the macro
+    logic [3:0] entry_select;
+    logic [3:0] fill_select;
+    logic [3:0] read_entry_select;
+
+    // Every select has its own flop for each 32 data bits, so that one flop drives a few tens of
+    // gates beside this macro's pins (synthesis keeps the copies). We pick the entry here, before
+    // the macro select, and only 32 wires per macro reach the data registers. The hold takes the
+    // whole word. The read selects follow the read address one cycle late, still a cycle before
+    // the earliest read data, to keep read_start from fanning out over the bank group.
+    always_ff @(posedge clk) begin
+      entry_select <= {4{lookup_select[m]}} & (4'd1 << address_member[1:0]);
+      fill_select <= {4{lookup_select[m]}};
+      read_entry_select <= {4{read_macro[m]}} & read_entry;
+    end
+
+    always_comb begin
+      macro_entry[m] = '0;
+      macro_read[m] = '0;
+      for (int entry = 0; entry < 4; entry++) begin
+        macro_entry[m] = macro_entry[m] | ({32{entry_select[entry]}} & read_word[entry*32 +: 32]);
+        macro_read[m] = macro_read[m] | ({32{read_entry_select[entry]}} & read_word[entry*32 +: 32]);
+        macro_fill[m][entry*32 +: 32] = {32{fill_select[entry]}} & read_word[entry*32 +: 32];
+      end
+    end
   end
 
-  assign drain = |drain_select;
   assign read_taken = |read_select;
 
   // Access register (H10)
   logic       access_valid;
   logic [1:0] access_lane;
-  logic [1:0] access_entry;
-  logic       access_bypass;
-  logic       access_hold;
-  logic [7:0] access_select;
+  logic [3:0] access_bypass;
+  logic [3:0] access_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -225,35 +261,38 @@ module ecmp_bank_group #(
     end
   end
 
+  // Bypass and hold flags, one flop for each entry
   always_ff @(posedge clk) begin
     access_lane <= address_lane;
-    access_entry <= address_member[1:0];
-    access_word <= lookup_word;
-    access_bypass <= bypass_hit;
-    access_hold <= hold_hit;
-    access_select <= lookup_select;
+    access_bypass <= {4{bypass_hit}} & (4'd1 << address_member[1:0]);
+    access_hold <= {4{hold_hit}} & (4'd1 << address_member[1:0]);
   end
 
-  // Macro and entry select
-  logic [127:0] sram_word;
-  logic [31:0]  sram_entry;
-  logic [31:0]  bypass_entry;
-  logic [31:0]  hold_entry;
-  logic [31:0]  early_entry;
-  logic [31:0]  selected_entry;
+  logic [31:0] early_entry;
 
   always_comb begin
-    sram_word = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      sram_word = sram_word | ({128{access_select[m]}} & macro_read_data[m]);
+    early_entry = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      early_entry = early_entry | ({32{access_bypass[entry]}} & pending_data[entry*32 +: 32])
+                                | ({32{access_hold[entry]}} & hold_data[entry*32 +: 32]);
     end
   end
 
-  assign sram_entry = sram_word[access_entry*32 +: 32];
-  assign bypass_entry = pending_data[access_entry*32 +: 32];
-  assign hold_entry = hold_data[access_entry*32 +: 32];
-  assign early_entry = access_bypass ? bypass_entry : hold_entry;
-  assign selected_entry = (access_bypass | access_hold) ? early_entry : sram_entry;
+  // Macro select
+  logic [127:0] fill_word;
+  logic [31:0]  sram_entry;
+  logic [31:0]  sram_read;
+
+  always_comb begin
+    fill_word = '0;
+    sram_entry = '0;
+    sram_read = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      fill_word = fill_word | macro_fill[m];
+      sram_entry = sram_entry | macro_entry[m];
+      sram_read = sram_read | macro_read[m];
+    end
+  end
 
   // Word hold
   logic hold_clock;
@@ -266,8 +305,7 @@ module ecmp_bank_group #(
   );
 
   always_ff @(posedge hold_clock) begin
-    hold_address <= access_word;
-    hold_data <= sram_word;
+    hold_data <= fill_word;
   end
 
   always_ff @(posedge clk) begin
@@ -298,24 +336,11 @@ module ecmp_bank_group #(
 
   always_ff @(posedge return_clock) begin
     return_lane <= access_lane;
-    return_entry <= selected_entry;
+    return_entry <= early_entry | sram_entry;
   end
 
   // Configuration read register
-  logic [127:0] read_word;
-  logic [31:0]  read_entry_data;
-  logic         read_clock;
-
-  always_comb begin
-    read_word = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      read_word = read_word | ({128{read_macro[m]}} & macro_read_data[m]);
-    end
-    read_entry_data = '0;
-    for (int entry = 0; entry < 4; entry++) begin
-      read_entry_data = read_entry_data | ({32{read_entry[entry]}} & read_word[entry*32 +: 32]);
-    end
-  end
+  logic read_clock;
 
   ecmp_clock_gate u_read_gate (
     .clk         (clk),
@@ -325,7 +350,7 @@ module ecmp_bank_group #(
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= read_entry_data;
+    read_data <= sram_read;
   end
 
 endmodule

@@ -252,16 +252,37 @@ module ecmp_config_engine #(
   logic             returned_done;
   logic [63:0]      returned_word;
 
+  // The word select has one flop for every 16 bits of every copy, so that no select net
+  // has to cross the spine to reach a hundred multiplexer inputs.
+  localparam int SLICES = 4;
+  localparam int MEMBER_SLICES = 2;
+
+  logic [LANES-1:0][SLICES-1:0]        group_word_select;
+  logic [LANES-1:0][MEMBER_SLICES-1:0] member_word_select;
+
+  always_ff @(posedge clk) begin
+    if (execute_group_read || execute_member_read) begin
+      for (int copy = 0; copy < LANES; copy++) begin
+        group_word_select[copy] <= {SLICES{copy_select[copy] & execute_group_read}};
+        member_word_select[copy] <= {MEMBER_SLICES{copy_select[copy] & execute_member_read}};
+      end
+    end
+  end
+
   always_comb begin
     read_done = 1'b0;
     read_word = '0;
     for (int copy = 0; copy < LANES; copy++) begin
       if (read_member) begin
         read_done |= read_copy[copy] & member_read_done[copy];
-        read_word[31:0] |= {32{read_copy[copy]}} & member_read_data[copy];
       end else begin
         read_done |= read_copy[copy] & group_read_done[copy];
-        read_word |= {64{read_copy[copy]}} & group_read_data[copy];
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        read_word[16*slice +: 16] |= {16{group_word_select[copy][slice]}} & group_read_data[copy][16*slice +: 16];
+      end
+      for (int slice = 0; slice < MEMBER_SLICES; slice++) begin
+        read_word[16*slice +: 16] |= {16{member_word_select[copy][slice]}} & member_read_data[copy][16*slice +: 16];
       end
     end
   end
@@ -415,8 +436,9 @@ module ecmp_config_engine #(
     end
   end
 
+  // A beat that reset cuts off is not loaded, so the data never move while cfg_out_valid is low.
   always_ff @(posedge clk) begin
-    if (response_load || data_beat_due) begin
+    if (reset_n && (response_load || data_beat_due)) begin
       cfg_out_data <= data_beat_due ? response_data : response_header;
     end
   end

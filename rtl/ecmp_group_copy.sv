@@ -38,45 +38,46 @@ module ecmp_group_copy (
   logic [8:0]  pending_address;
   logic [63:0] pending_data;
   logic        hold_valid;
-  logic [8:0]  hold_address;
   logic [63:0] hold_data;
   logic        fill;
   logic        drain;
-  logic [8:0]  access_word;
   logic        match_valid;
-  logic [8:0]  match_address;
+  logic [8:0]  match_word;
 
   // Lookup source
   logic pending_match;
   logic hold_match;
+  logic hold_row_match;
   logic served;
   logic bypass_hit;
   logic hold_hit;
   logic lookup_needs_macro;
 
-  // The lane's index comes straight from its H0 register, so the compares stay in this cycle.
-  // The match register holds the word that the hold will have when this lookup's data is
-  // selected, which is the word the lookup ahead is reading if that one fills the hold. That
-  // data survives a hold clear at the same edge and is never the pending word.
+  // The match register holds the word that the hold will have when this lookup's data is selected,
+  // which is the word the lookup ahead is reading if that one fills the hold. That data survives a
+  // hold clear at the same edge and is never the pending word.
   assign pending_match = pending_valid & (pending_address == lookup_word);
-  assign hold_match = match_valid & (match_address == lookup_word);
+  assign hold_match = match_valid & (match_word == lookup_word);
+  assign hold_row_match = match_word[8:1] == lookup_row;
   assign served = pending_match | hold_match;
   assign bypass_hit = lookup_valid & pending_match;
   assign hold_hit = lookup_valid & ~pending_match & hold_match;
   assign lookup_needs_macro = lookup_valid & ~served;
 
   // State after the next edge
-  logic       pending_valid_next;
-  logic       fill_next;
-  logic       hold_valid_next;
-  logic [8:0] hold_address_next;
+  logic pending_valid_next;
+  logic fill_next;
+  logic hold_valid_next;
 
   // A word read at the edge that loads the pending register is the old word, so it never fills the hold.
   assign pending_valid_next = write_load | (pending_valid & ~drain);
   assign fill_next = lookup_needs_macro & ~(write_load & (write_address == lookup_word));
   assign hold_valid_next = ~(write_load | drain) & (fill | hold_valid);
-  assign hold_address_next = fill ? access_word : hold_address;
 
+  // The index arrives late from the lane's H0 register, so the match word loads every valid index
+  // without waiting for the compares. A valid lookup that does not fill the hold either hits it with
+  // the same word or clears it (a bypass hit always drains, and a load clears), and then match_valid
+  // is low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       match_valid <= 1'b0;
@@ -86,7 +87,9 @@ module ecmp_group_copy (
   end
 
   always_ff @(posedge clk) begin
-    match_address <= fill_next ? lookup_word : hold_address_next;
+    if (lookup_valid) begin
+      match_word <= lookup_word;
+    end
   end
 
   // Pending write
@@ -151,47 +154,81 @@ module ecmp_group_copy (
   end
 
   // Macro ports, lookup before drain before configuration read
-  logic [MACROS-1:0][63:0] macro_read_data;
-  logic [MACROS-1:0]       lookup_select;
-  logic [MACROS-1:0]       drain_select;
   logic [MACROS-1:0]       read_select;
+  logic [MACROS-1:0][31:0] macro_entry;
+  logic [MACROS-1:0][63:0] macro_fill;
+  logic [MACROS-1:0][63:0] macro_read;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    logic       drain_wanted;
-    logic       read_wanted;
-    logic       macro_enable;
-    logic [7:0] other_row;
-    logic [7:0] macro_address;
+    logic        lookup_here;
+    logic        lookup_select;
+    logic        drain_wanted;
+    logic        drain_select;
+    logic        read_wanted;
+    logic        other_wanted;
+    logic        hold_contest;
+    logic        hold_handover;
+    logic        macro_enable;
+    logic [7:0]  other_row;
+    logic [7:0]  lookup_address;
+    logic [7:0]  macro_address;
+    logic [63:0] read_word;
 
-    assign lookup_select[m] = lookup_valid & (lookup_macro == 1'(m)) & ~served;
+    assign lookup_here = lookup_valid & (lookup_macro == 1'(m));
+    assign lookup_select = lookup_here & ~served;
     assign drain_wanted = pending_valid & (pending_macro == 1'(m));
     assign read_wanted = read_waiting & (read_macro == 1'(m));
-    assign drain_select[m] = drain_wanted & ~lookup_select[m];
-    assign read_select[m] = read_wanted & ~drain_wanted & ~lookup_select[m];
-    assign macro_enable = reset_n & (lookup_select[m] | drain_wanted | read_wanted);
+    assign other_wanted = drain_wanted | read_wanted;
+    assign drain_select = drain_wanted & ~lookup_select;
+    assign read_select[m] = read_wanted & ~drain_wanted & ~lookup_select;
+    assign macro_enable = reset_n & (lookup_select | other_wanted);
     assign other_row = drain_wanted ? pending_row : read_row;
-    assign macro_address = lookup_select[m] ? lookup_row : other_row;
+
+    // The row takes no pending compare. A bypass hit reads exactly the pending word, so its row is
+    // the drain row, and only a hold hit hands the macro to a drain or read with another row. The
+    // hold compare selects last, in front of the pins.
+    assign hold_contest = other_wanted & match_valid & (match_word[0] == 1'(m));
+    assign hold_handover = hold_contest & hold_row_match;
+    assign lookup_address = lookup_here ? lookup_row : other_row;
+    assign macro_address = hold_handover ? other_row : lookup_address;
 
     ecmp_sram_group u_sram (
       .clk          (clk),
       .scan_en      (scan_en),
       .enable       (macro_enable),
-      .write_enable (drain_select[m]),
+      .write_enable (drain_select),
       .address      (macro_address),
       .write_data   (pending_data),
-      .read_data    (macro_read_data[m])
+      .read_data    (read_word)
     );
+
+    // Data selects beside the macro
+    logic [1:0] entry_select;
+    logic [1:0] fill_select;
+    logic [1:0] read_word_select;
+
+    // Every select has its own flop for each 32 data bits, so that one flop drives a few tens of
+    // gates beside this macro's pins (synthesis keeps the copies). The read selects follow the read
+    // address one cycle late, still a cycle before the earliest read data.
+    always_ff @(posedge clk) begin
+      entry_select[0] <= lookup_select & ~lookup_index[0];
+      entry_select[1] <= lookup_select & lookup_index[0];
+      fill_select <= {2{lookup_select}};
+      read_word_select <= {2{read_macro == 1'(m)}};
+    end
+
+    assign macro_entry[m] = ({32{entry_select[0]}} & read_word[31:0]) | ({32{entry_select[1]}} & read_word[63:32]);
+    assign macro_fill[m] = {{32{fill_select[1]}}, {32{fill_select[0]}}} & read_word;
+    assign macro_read[m] = {{32{read_word_select[1]}}, {32{read_word_select[0]}}} & read_word;
   end
 
-  assign drain = |drain_select;
+  assign drain = pending_valid & ~(lookup_needs_macro & (lookup_macro == pending_macro));
   assign read_taken = |read_select;
 
   // Access register (H1)
-  logic              access_valid;
-  logic              access_entry;
-  logic              access_bypass;
-  logic              access_hold;
-  logic [MACROS-1:0] access_select;
+  logic       access_valid;
+  logic [1:0] access_bypass;
+  logic [1:0] access_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -203,28 +240,18 @@ module ecmp_group_copy (
     end
   end
 
+  // Bypass and hold flags, one flop for each entry
   always_ff @(posedge clk) begin
-    access_entry <= lookup_index[0];
-    access_word <= lookup_word;
-    access_bypass <= bypass_hit;
-    access_hold <= hold_hit;
-    access_select <= lookup_select;
+    access_bypass <= {bypass_hit & lookup_index[0], bypass_hit & ~lookup_index[0]};
+    access_hold <= {hold_hit & lookup_index[0], hold_hit & ~lookup_index[0]};
   end
 
-  // Macro and entry select
-  logic [63:0] sram_word;
-  logic [31:0] sram_entry;
-  logic [31:0] bypass_entry;
-  logic [31:0] hold_entry;
   logic [31:0] early_entry;
-  logic [31:0] selected_entry;
 
-  assign sram_word = ({64{access_select[0]}} & macro_read_data[0]) | ({64{access_select[1]}} & macro_read_data[1]);
-  assign sram_entry = access_entry ? sram_word[63:32] : sram_word[31:0];
-  assign bypass_entry = access_entry ? pending_data[63:32] : pending_data[31:0];
-  assign hold_entry = access_entry ? hold_data[63:32] : hold_data[31:0];
-  assign early_entry = access_bypass ? bypass_entry : hold_entry;
-  assign selected_entry = (access_bypass | access_hold) ? early_entry : sram_entry;
+  assign early_entry = ({32{access_bypass[0]}} & pending_data[31:0])
+                     | ({32{access_bypass[1]}} & pending_data[63:32])
+                     | ({32{access_hold[0]}} & hold_data[31:0])
+                     | ({32{access_hold[1]}} & hold_data[63:32]);
 
   // Word hold
   logic hold_clock;
@@ -237,8 +264,7 @@ module ecmp_group_copy (
   );
 
   always_ff @(posedge hold_clock) begin
-    hold_address <= access_word;
-    hold_data <= sram_word;
+    hold_data <= macro_fill[0] | macro_fill[1];
   end
 
   always_ff @(posedge clk) begin
@@ -260,7 +286,7 @@ module ecmp_group_copy (
   );
 
   always_ff @(posedge entry_clock) begin
-    lookup_entry <= selected_entry;
+    lookup_entry <= early_entry | macro_entry[0] | macro_entry[1];
   end
 
   // Configuration read register
@@ -274,7 +300,7 @@ module ecmp_group_copy (
   );
 
   always_ff @(posedge read_clock) begin
-    read_data <= read_macro ? macro_read_data[1] : macro_read_data[0];
+    read_data <= macro_read[0] | macro_read[1];
   end
 
 endmodule

@@ -24,7 +24,8 @@ module ecmp_lane (
   input  logic [31:0]       group_entry,
 
   output logic              member_valid,
-  output logic [12:0]       member_index,
+  output logic [28:0]       member_sum,
+  output logic [28:0]       member_carry,
   output logic [15:0]       member_hash
 );
 
@@ -39,8 +40,7 @@ module ecmp_lane (
   logic [383:0] bytes_h0;
   logic [9:0]   group_h0;
 
-  logic         block_match;
-  logic [1:0]   block_length;
+  logic [15:0]  block_hit;
   logic         inner_ipv6;
   logic         inner_ipv4;
   logic         inner_transport;
@@ -51,8 +51,10 @@ module ecmp_lane (
   logic [127:0] destination_h1;
   logic [19:0]  flow_label_h1;
   logic [383:0] bytes_h1;
-  logic         block_match_h1;
-  logic [1:0]   block_length_h1;
+  logic [15:0]      block_hit_h1;
+  logic [15:0][1:0] block_lengths_h1;
+  logic             block_match;
+  logic [1:0]       block_length;
   logic         inner_ipv6_h1;
   logic         inner_ipv4_h1;
   logic         inner_transport_h1;
@@ -99,9 +101,15 @@ module ecmp_lane (
   logic                  clock_h6;
   logic [15:0]           hash_h6;
   logic [12:0]           base_h6;
-  logic [12:0]           size_h6;
+  logic [6:0]            digit_one;
+  logic [6:0]            digit_two;
+  logic [6:0]            digit_negative;
+  logic [6:0]            digit_one_h6;
+  logic [6:0]            digit_two_h6;
+  logic [6:0]            digit_negative_h6;
 
-  logic [12:0] member;
+  logic [28:0] sum;
+  logic [28:0] carry;
   logic        clock_h7;
 
   // Stage valid bits
@@ -134,14 +142,14 @@ module ecmp_lane (
   assign group_lookup_valid = stage_valid[0];
   assign group_lookup_index = group_h0;
 
-  // H1 block match and header decode
-  ecmp_locator_match u_locator_match (
+  // H1 block compares and header decode. The lengths are sampled with the compares, and the
+  // lowest matching block is picked at H2, where the shift has time to spare.
+  ecmp_locator_compare u_locator_compare (
     .destination    (destination_h0[127:64]),
     .locator_prefix (locator_prefix),
     .locator_enable (locator_enable),
     .locator_length (locator_length),
-    .block_match    (block_match),
-    .block_length   (block_length)
+    .block_hit      (block_hit)
   );
 
   ecmp_header_decode u_header_decode (
@@ -166,8 +174,8 @@ module ecmp_lane (
     destination_h1 <= destination_h0;
     flow_label_h1 <= flow_label_h0;
     bytes_h1 <= bytes_h0;
-    block_match_h1 <= block_match;
-    block_length_h1 <= block_length;
+    block_hit_h1 <= block_hit;
+    block_lengths_h1 <= locator_length;
     inner_ipv6_h1 <= inner_ipv6;
     inner_ipv4_h1 <= inner_ipv4;
     inner_transport_h1 <= inner_transport;
@@ -175,11 +183,18 @@ module ecmp_lane (
     transport_protocol_h1 <= transport_protocol;
   end
 
-  // H2 shift and inner offset
+  // H2 block priority, shift and inner offset
+  ecmp_locator_match u_locator_match (
+    .block_hit     (block_hit_h1),
+    .block_lengths (block_lengths_h1),
+    .block_match   (block_match),
+    .block_length  (block_length)
+  );
+
   ecmp_destination_shift u_destination_shift (
     .destination  (destination_h1),
-    .block_match  (block_match_h1),
-    .block_length (block_length_h1),
+    .block_match  (block_match),
+    .block_length (block_length),
     .shifted      (shifted)
   );
 
@@ -301,17 +316,29 @@ module ecmp_lane (
     .gated_clk   (clock_h6)
   );
 
+  ecmp_booth_recode u_booth_recode (
+    .size           (entry_h5[25:13]),
+    .digit_one      (digit_one),
+    .digit_two      (digit_two),
+    .digit_negative (digit_negative)
+  );
+
   always_ff @(posedge clock_h6) begin
     base_h6 <= entry_h5[12:0];
-    size_h6 <= entry_h5[25:13];
+    digit_one_h6 <= digit_one;
+    digit_two_h6 <= digit_two;
+    digit_negative_h6 <= digit_negative;
   end
 
   // H7 member index
   ecmp_member_index u_member_index (
-    .hash16 (hash_h6),
-    .base   (base_h6),
-    .size   (size_h6),
-    .member (member)
+    .hash16         (hash_h6),
+    .base           (base_h6),
+    .digit_one      (digit_one_h6),
+    .digit_two      (digit_two_h6),
+    .digit_negative (digit_negative_h6),
+    .sum            (sum),
+    .carry          (carry)
   );
 
   ecmp_clock_gate u_gate_h7 (
@@ -322,7 +349,8 @@ module ecmp_lane (
   );
 
   always_ff @(posedge clock_h7) begin
-    member_index <= member;
+    member_sum <= sum;
+    member_carry <= carry;
     member_hash <= hash_h6;
   end
 

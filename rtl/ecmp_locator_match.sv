@@ -1,36 +1,12 @@
-// Locator block match for one lane
+// Locator block priority for one lane: the lowest matching block gives the length
 module ecmp_locator_match (
-  input  logic [63:0]       destination,
-  input  logic [15:0][63:0] locator_prefix,
-  input  logic [15:0]       locator_enable,
-  input  logic [15:0][1:0]  locator_length,
-  output logic              block_match,
-  output logic [1:0]        block_length
+  input  logic [15:0]      block_hit,
+  input  logic [15:0][1:0] block_lengths,
+  output logic             block_match,
+  output logic [1:0]       block_length
 );
 
-  logic [15:0][3:0] unit_equal;
-  logic [15:0]      block_hit;
-  logic [15:0]      block_first;
-
-  // Unit compares
-  always_comb begin
-    for (int block = 0; block < 16; block++) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        unit_equal[block][unit] = destination[63 - 16 * unit -: 16] == locator_prefix[block][63 - 16 * unit -: 16];
-      end
-    end
-  end
-
-  // Length masks
-  always_comb begin
-    for (int block = 0; block < 16; block++) begin
-      block_hit[block] = locator_enable[block]
-                       & unit_equal[block][0]
-                       & (unit_equal[block][1] | (locator_length[block] < 2'd1))
-                       & (unit_equal[block][2] | (locator_length[block] < 2'd2))
-                       & (unit_equal[block][3] | (locator_length[block] < 2'd3));
-    end
-  end
+  logic [15:0] block_first;
 
   // Lowest block wins
   always_comb begin
@@ -46,7 +22,7 @@ module ecmp_locator_match (
     block_match = |block_hit;
     block_length = 2'd0;
     for (int block = 0; block < 16; block++) begin
-      block_length = block_length | ({2{block_first[block]}} & locator_length[block]);
+      block_length = block_length | ({2{block_first[block]}} & block_lengths[block]);
     end
   end
 

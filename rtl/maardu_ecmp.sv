@@ -40,7 +40,7 @@ module maardu_ecmp #(
   output logic [SCAN_CHAINS-1:0]  scan_out
 );
 
-  localparam int RESET_COPIES = 2 * LANES + 3;
+  localparam int RESET_COPIES = 2 * LANES + 2;
 
   // Reset tree
   logic                    early_reset_n;
@@ -55,30 +55,12 @@ module maardu_ecmp #(
     .reset_n       (reset_n)
   );
 
-  // Configuration registers
-  logic [31:0]       seed;
-  logic [15:0][63:0] locator_prefix;
-  logic [15:0]       locator_enable;
-  logic [15:0][1:0]  locator_length;
+  // Configuration register bus
   logic              register_write;
   logic [7:0]        register_address;
   logic [63:0]       register_data;
   logic [63:0]       register_read_data;
   logic              register_address_valid;
-
-  ecmp_register_file u_registers (
-    .clk            (clk),
-    .reset_n        (reset_n[2*LANES]),
-    .write          (register_write),
-    .address        (register_address),
-    .write_data     (register_data),
-    .read_data      (register_read_data),
-    .address_valid  (register_address_valid),
-    .seed           (seed),
-    .locator_prefix (locator_prefix),
-    .locator_enable (locator_enable),
-    .locator_length (locator_length)
-  );
 
   // Table write and read commands
   logic                         group_write_load;
@@ -102,7 +84,7 @@ module maardu_ecmp #(
     .LANES (LANES)
   ) u_config (
     .clk                    (clk),
-    .reset_n                (reset_n[2*LANES+1]),
+    .reset_n                (reset_n[2*LANES]),
     .early_reset_n          (early_reset_n),
     .cfg_in_valid           (cfg_in_valid),
     .cfg_in_ready           (cfg_in_ready),
@@ -151,10 +133,40 @@ module maardu_ecmp #(
   logic [LANES-1:0][31:0]       return_entry;
 
   // Lanes with their group table copies and result registers
+  // Every lane keeps its own copy of the configuration registers beside its match
+  // logic, because 1,024 prefix bits cannot reach four lanes from one place in a cycle.
+  // All copies take the same writes at the same edge; lane 0's copy answers reads.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic        group_lookup_valid;
-    logic [9:0]  group_lookup_index;
-    logic [31:0] group_entry;
+    logic              group_lookup_valid;
+    logic [9:0]        group_lookup_index;
+    logic [31:0]       group_entry;
+    logic [31:0]       seed;
+    logic [15:0][63:0] locator_prefix;
+    logic [15:0]       locator_enable;
+    logic [15:0][1:0]  locator_length;
+    logic [63:0]       read_data;
+    logic              address_valid;
+    logic [28:0]       member_sum;
+    logic [28:0]       member_carry;
+
+    ecmp_register_file u_registers (
+      .clk            (clk),
+      .reset_n        (reset_n[lane]),
+      .write          (register_write),
+      .address        (register_address),
+      .write_data     (register_data),
+      .read_data      (read_data),
+      .address_valid  (address_valid),
+      .seed           (seed),
+      .locator_prefix (locator_prefix),
+      .locator_enable (locator_enable),
+      .locator_length (locator_length)
+    );
+
+    if (lane == 0) begin : g_read
+      assign register_read_data = read_data;
+      assign register_address_valid = address_valid;
+    end
 
     ecmp_lane u_lane (
       .clk                (clk),
@@ -174,8 +186,15 @@ module maardu_ecmp #(
       .group_lookup_index (group_lookup_index),
       .group_entry        (group_entry),
       .member_valid       (request_valid[lane]),
-      .member_index       (request_member[lane]),
+      .member_sum         (member_sum),
+      .member_carry       (member_carry),
       .member_hash        (request_hash[lane])
+    );
+
+    ecmp_member_resolve u_member_resolve (
+      .sum    (member_sum),
+      .carry  (member_carry),
+      .member (request_member[lane])
     );
 
     ecmp_group_copy u_group_copy (
@@ -217,7 +236,7 @@ module maardu_ecmp #(
     .LANES (LANES)
   ) u_crossbar (
     .clk               (clk),
-    .reset_n           (reset_n[2*LANES+2]),
+    .reset_n           (reset_n[2*LANES+1]),
     .lane_valid        (request_valid),
     .lane_member       (request_member),
     .lane_hash         (request_hash),

@@ -247,6 +247,7 @@ module bank_group_tb;
             roll = next_random() % 16;
             if (roll < 2) begin
               request_valid[c] = 1'b0;
+              request_member[c] = 'x;
             end else if (roll < 9 && request_valid[c]) begin
               request_member[c][1:0] = 2'(next_random());
             end else if (roll < 13) begin
@@ -261,6 +262,7 @@ module bank_group_tb;
           end
           default: begin
             request_valid[c] = 1'b0;
+            request_member[c] = 'x;
           end
         endcase
       end
@@ -275,6 +277,14 @@ module bank_group_tb;
     for (int c = 0; c < COPIES; c++) begin
       read_start[c] = 1'b0;
       read_cancel[c] = 1'b0;
+    end
+
+    // Inputs that no valid or pulse qualifies go unknown between uses, so that one reaching a
+    // select or a chip enable shows up as an error.
+    write_address = 'x;
+    write_data = 'x;
+    for (int c = 0; c < COPIES; c++) begin
+      read_address[c] = 'x;
     end
   endtask
 

@@ -234,6 +234,7 @@ module group_copy_tb;
             roll = next_random() % 16;
             if (roll < 2) begin
               lookup_valid[c] = 1'b0;
+              lookup_index[c] = 'x;
             end else if (roll < 9 && lookup_valid[c]) begin
               lookup_index[c][0] = 1'(next_random());
             end else if (roll < 13) begin
@@ -248,6 +249,7 @@ module group_copy_tb;
           end
           default: begin
             lookup_valid[c] = 1'b0;
+            lookup_index[c] = 'x;
           end
         endcase
       end
@@ -262,6 +264,14 @@ module group_copy_tb;
     for (int c = 0; c < COPIES; c++) begin
       read_start[c] = 1'b0;
       read_cancel[c] = 1'b0;
+    end
+
+    // Inputs that no valid or pulse qualifies go unknown between uses, so that one reaching a
+    // select or a chip enable shows up as an error.
+    write_address = 'x;
+    write_data = 'x;
+    for (int c = 0; c < COPIES; c++) begin
+      read_address[c] = 'x;
     end
   endtask
 

@@ -34,6 +34,9 @@ module lane_tb;
   logic [9:0]        group_lookup_index;
   logic [31:0]       group_entry;
   logic              member_valid;
+  logic [28:0]       member_sum;
+  logic [28:0]       member_carry;
+  logic [28:0]       member_total;
   logic [12:0]       member_index;
   logic [15:0]       member_hash;
 
@@ -43,6 +46,10 @@ module lane_tb;
   assign locator_length = locators.length;
 
   ecmp_lane u_lane (.*);
+
+  // The lane leaves the member index as a sum and a carry for the adder before H8
+  assign member_total = member_sum + member_carry;
+  assign member_index = member_total[28:16];
 
   // Group table copy stand-in: address taken at H1, entry registered at H2
   logic [31:0] group_table [1024];
