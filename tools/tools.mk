@@ -18,10 +18,22 @@ endif
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-.PHONY: synth
+.PHONY: synth FORCE
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_FILES) $(wildcard constraints/*.sdc) $(wildcard design.json)
+# Synthesis reruns only when the content of its inputs changes
+$(SYNTH_DIR)/inputs.sum: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum tools/synth.tcl $(DESIGN_FILES) $(wildcard constraints/*.sdc) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYNTH_DIR) $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log || true
+
+# Simulation: $(call simulate,TOP,FILES,WORDS,LOG) runs a testbench to its end.
+# WORDS may hold plusargs and the forms below; the log's last line is the verdict.
+simulate      = $(SIM) sim $(2) --top $(1) --threads 4 $(3) > $(4) 2>&1
+sim_seed      = --seed $(1)
+sim_parameter = -G $(1)
