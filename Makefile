@@ -1,0 +1,74 @@
+# Maardu-ECMP: RTL to placed layout, checks and sign-off runs
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
+BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_bench.sv
+
+.PHONY: help test unit bench lanes early check-floorplan signoff-bench
+
+help:
+	@echo "make synth            synthesis of the full design"
+	@echo "make place            floorplan, macros, pins, power grid, scan swap and placement"
+	@echo "make unit             unit testbenches in the simulator"
+	@echo "make bench            sign-off lock, design and bench checks"
+	@echo "make lanes            the project's own testbench runs at LANES = 2 and 3"
+	@echo "make early            sign-off early checks on the placed design"
+	@echo "make check-floorplan  the placed design against the floorplan plan"
+	@echo "make test             everything that CI runs"
+
+# Unit testbenches
+UNIT_TESTS := lane bank_group group_copy crossbar config_engine reset_tree
+UNIT_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/asap7_icg.sv
+
+unit:
+	@mkdir -p build/unit
+	@failed=0; \
+	for name in $(UNIT_TESTS); do \
+	  $(call simulate,$${name}_tb,$(UNIT_MODELS) $(filter-out rtl/maardu_ecmp.sv,$(DESIGN_FILES)) tb/unit/$${name}_tb.sv,$(call sim_seed,1),build/unit/$$name.log); \
+	  status=$$?; last=$$(tail -1 build/unit/$$name.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "UNIT PASS" ]; then echo "unit $$name: pass"; \
+	  else echo "unit $$name: FAIL ($$last)"; failed=1; fi; \
+	done; exit $$failed
+
+# Sign-off function checks on the RTL
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# The project's own runs at other lane counts
+lanes:
+	@mkdir -p build/lanes
+	@failed=0; \
+	for lanes in 2 3; do \
+	  $(call simulate,maardu_ecmp_lanes_tb,$(UNIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/lanes/maardu_ecmp_lanes_tb.sv,$(call sim_parameter,LANES=$$lanes) +test=random,build/lanes/lanes$$lanes.log); \
+	  status=$$?; last=$$(tail -1 build/lanes/lanes$$lanes.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "lanes $$lanes: pass"; \
+	  else echo "lanes $$lanes: FAIL ($$last)"; failed=1; fi; \
+	done; exit $$failed
+
+# Sign-off early checks on the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Everything that CI runs, each step judged on its own, with one closing count
+TEST_STEPS := unit bench lanes synth place check-floorplan check-floorplan-wrong early
+
+test:
+	@mkdir -p build/test
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee build/test/$$step.log; \
+	     [ $${PIPESTATUS[0]} -eq 0 ]; then \
+	    echo "--- $$step: passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "--- $$step: FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

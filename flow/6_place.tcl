@@ -1,0 +1,66 @@
+# Timing-driven global placement, design repair and legal placement at the slow corner
+source flow/settings.tcl
+source $build_dir/outline.tcl
+read_checkpoint 5_scan
+set block [ord::get_db_block]
+
+read_sdc $func_sdc
+source $wire_rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair at placement, so the placed slack judges the RTL rather than unsized wires.
+# SLVT is allowed here only; its share is counted against the limit after the stage.
+set_dont_use $repair_dont_use_cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+set report [open $build_dir/reports/6_place.txt w]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set tap_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_count
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach line [list \
+  "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps" \
+  "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps" \
+  [format "SLVT %d of %d cells: %.1f%%" $slvt_count $cell_count [expr {100.0 * $slvt_count / max(1, $cell_count)}]] \
+  [format "cells %.1f um2 and taps %.1f um2 on %.1f um2 of rows: %.1f%% (%.1f%% with taps)" \
+    $cell_area $tap_area $row_area [expr {100 * $cell_area / $row_area}] \
+    [expr {100 * ($cell_area + $tap_area) / $row_area}]]] {
+  puts $line
+  puts $report $line
+}
+close $report
+report_design_area
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/6_place_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/6_place_limits.txt
+
+write_checkpoint 6_place

@@ -1,0 +1,63 @@
+# Layout from the synthesized netlist to a placed design, one checkpoint a stage
+
+FLOW_BUILD ?= build/flow
+NETLIST    ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/maardu_ecmp.v)
+FUNC_SDC   ?= constraints/func.sdc
+PLACED_DEF := $(FLOW_BUILD)/6_place.def
+PLACED_PNG := $(FLOW_BUILD)/pictures/6_place.png
+export FLOW_BUILD NETLIST FUNC_SDC
+
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place
+
+.PHONY: place floorplan check-floorplan check-floorplan-wrong clean-flow FORCE
+
+place: $(PLACED_DEF) $(PLACED_PNG)
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+
+# Each stage reruns only when the content of its script, the settings or its input
+# checkpoint changes; the stamps' dates move only then.
+STAGE_STAMPS := $(FLOW_BUILD)/stamps
+
+$(STAGE_STAMPS)/1_floorplan.sum: $(NETLIST)
+$(STAGE_STAMPS)/1_floorplan.sum: STAMP_INPUTS = $(NETLIST)
+$(STAGE_STAMPS)/2_macros.sum: $(FLOW_BUILD)/1_floorplan.odb
+$(STAGE_STAMPS)/2_macros.sum: STAMP_INPUTS = $(FLOW_BUILD)/1_floorplan.def
+$(STAGE_STAMPS)/3_pins.sum: $(FLOW_BUILD)/2_macros.odb
+$(STAGE_STAMPS)/3_pins.sum: STAMP_INPUTS = $(FLOW_BUILD)/2_macros.def
+$(STAGE_STAMPS)/4_pdn.sum: $(FLOW_BUILD)/3_pins.odb
+$(STAGE_STAMPS)/4_pdn.sum: STAMP_INPUTS = $(FLOW_BUILD)/3_pins.def
+$(STAGE_STAMPS)/5_scan.sum: $(FLOW_BUILD)/4_pdn.odb
+$(STAGE_STAMPS)/5_scan.sum: STAMP_INPUTS = $(FLOW_BUILD)/4_pdn.def
+$(STAGE_STAMPS)/6_place.sum: $(FLOW_BUILD)/5_scan.odb
+$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def $(FUNC_SDC) $(wildcard constraints/*.sdc)
+
+$(STAGE_STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAGE_STAMPS)
+	@sha256sum flow/$*.tcl flow/settings.tcl $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/%.odb: $(STAGE_STAMPS)/%.sum
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PNR) -no_init -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
+
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+# The viewer waits at its prompt after an error, so the picture has a time limit.
+$(FLOW_BUILD)/pictures/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl
+	@mkdir -p $(FLOW_BUILD)/pictures
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 300 \
+	  $(OPENROAD) -gui -no_init -no_splash scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/picture_$*.log; exit 1; }
+
+# Floorplan check on the placed design, and once on a settings file that breaks the plan
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-wrong: $(PLACED_DEF)
+	@if CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=tests/cases/floorplan_wrong_layer.tcl \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-wrong: the check passed a wrong input"; exit 1; \
+	else echo "check-floorplan-wrong: the check failed, as it must"; fi
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,116 @@
+# Layout settings for maardu_ecmp, by stage
+
+# Design and files
+set design maardu_ecmp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/maardu_ecmp.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set thread_count 8
+
+# Views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set member_macro fakeram_256x128
+set group_macro fakeram_256x64
+set macro_lefs [list $platform_dir/lef/$member_macro.lef $platform_dir/lef/$group_macro.lef]
+
+# LVT is the working flavor. SLVT and RVT are read so that any cell of the netlist
+# or the SDC's driving cell links, but repairs may not pick them.
+set slow_libs {}
+foreach flavor {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Floorplan
+set site_name asap7sc7p5t
+set utilization_target 0.62
+set notch_width_share 0.40
+set notch_height_share 0.45
+set channel_width 3.0
+set block_ring 1.0
+set spine_height_min 38.0
+set band_width_min 20.0
+set island_width 3.0
+set island_height 3.0
+set south_pair_columns 6
+set north_pair_columns 3
+set tiers 2
+
+# Cells that the netlist does not hold yet. The scan swap is counted exactly from the
+# flop masters. Tree and repair buffers are guessed at 10% of the cell area.
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set tree_and_repair_allowance 0.10
+
+# Macros
+# Member table bank groups by south pair column, west to east, and the north block's columns.
+set south_columns {BG0 BG0 BG1 BG1 BG2 BG2}
+set north_columns {GROUP BG3 BG3}
+set orientation(south,left) MY
+set orientation(south,right) R0
+set orientation(north,left) R180
+set orientation(north,right) MX
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_margin 1.0
+set clock_pin_layer M6
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.6
+set m5_straps_per_pair 4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+set m7_strap_width 0.544
+set m7_strap_spacing 1.0
+set m7_straps_per_pair 2
+set m6_m7_cut_pitch 0.078
+set supply_pin_layer M7
+
+# Routing layers
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+set clock_top_layer M7
+set supply_top_layer M7
+set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# Placement
+set place_density 0.70
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+set setup_repair_margin 0
+set wire_rc_script $platform_dir/setRC.tcl
+
+proc read_views {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_checkpoint {name} {
+  read_db $::build_dir/$name.odb
+  read_views
+  set_thread_count $::thread_count
+}
+
+proc write_checkpoint {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
