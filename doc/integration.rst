@@ -35,8 +35,8 @@ Clock, reset and test
 budgets count from the mean clock arrival at its registers, so the chip clock
 tree should deliver ``clk`` to the pin with the latency that the block's timing
 view reports. ``rst_n`` is synchronous and registered at its pin. ``scan_en``
-must be low in functional mode. The scan chains are ``scan_in[20:0]`` to
-``scan_out[20:0]``, shifted at 100 MHz.
+must be low in functional mode. The scan chains are ``scan_in[23:0]`` to
+``scan_out[23:0]``, shifted at 100 MHz.
 
 Hand-off views
 --------------

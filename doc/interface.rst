@@ -39,8 +39,8 @@ port                   width       dir  function
 ``cfg_out_data``       64          out  beat
 ``cfg_out_last``       1           out  last beat of a response
 ``scan_en``            1           in   scan shift enable, low in functional mode
-``scan_in``            21          in   scan chain inputs
-``scan_out``           21          out  scan chain outputs, low until the chains are stitched
+``scan_in``            24          in   scan chain inputs
+``scan_out``           24          out  scan chain outputs, low until the chains are stitched
 =====================  ==========  ===  =====================================================
 
 Each lane carries 551 header bits with its valid and 55 result bits. The outer

@@ -441,8 +441,10 @@ Scan and clock gating
 
 The block is full scan with clock gating. Every flip-flop is replaced by a scan
 flip-flop after synthesis and stitched into ``N`` chains of at most 1,000 flops.
-``N`` is 21, the flop count of the first synthesis (19,134) over 950, rounded
-up. The
+``N`` is 24, the flop count over 950, rounded up. The first synthesis had
+19,134 flops (21 chains); the per-lane register copies and the other timing
+changes of runs r03 to r07 brought it to 22,675, so the count was fixed again
+at 24 before any chain was stitched. The
 ports ``scan_en``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` stand in the RTL,
 with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
 

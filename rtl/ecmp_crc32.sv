@@ -1,7 +1,7 @@
 // Seeded CRC-32 of the key over two stages. Because the CRC is linear, each hash bit is the XOR of
 // the key and seed bits that its row of a constant matrix selects, and we derive the matrix from the
-// polynomial at elaboration. The first stage reduces every 32-bit segment of the key, and the seed,
-// under each row into a partial word, and the second stage XORs the fifteen partial words and
+// polynomial at elaboration. The first stage reduces every 64-bit segment of the key, and the seed,
+// under each row into a partial word, and the second stage XORs the eight partial words and
 // keeps the 16-bit half that the group entry selects.
 module ecmp_crc32 (
   input  logic         clk,
@@ -16,7 +16,7 @@ module ecmp_crc32 (
 
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
   localparam int KEY_BITS = 444;
-  localparam int SEGMENT_BITS = 32;
+  localparam int SEGMENT_BITS = 64;
   localparam int KEY_SEGMENTS = (KEY_BITS + SEGMENT_BITS - 1) / SEGMENT_BITS;
   localparam int SEGMENTS = KEY_SEGMENTS + 1;
   localparam int INPUT_BITS = SEGMENTS * SEGMENT_BITS;
@@ -69,7 +69,7 @@ module ecmp_crc32 (
   logic                         hash_clock;
 
   // Seed segment on top, key zero-extended below it
-  assign crc_input = {seed, {(KEY_SEGMENTS * SEGMENT_BITS - KEY_BITS){1'b0}}, key};
+  assign crc_input = INPUT_BITS'({seed, {(KEY_SEGMENTS * SEGMENT_BITS - KEY_BITS){1'b0}}, key});
 
   // Stage 1: XOR trees per segment and row
   always_comb begin

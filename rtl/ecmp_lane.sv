@@ -35,6 +35,7 @@ module ecmp_lane (
 
   logic         clock_h0;
   logic [127:0] destination_h0;
+  logic [63:0]  match_destination_h0;
   logic [19:0]  flow_label_h0;
   logic [7:0]   next_header_h0;
   logic [383:0] bytes_h0;
@@ -106,7 +107,7 @@ module ecmp_lane (
   logic [6:0]            digit_negative;
   logic [6:0]            digit_one_h6;
   logic [6:0]            digit_two_h6;
-  logic [6:0]            digit_negative_h6;
+  logic [5:0]            digit_negative_h6;
 
   logic [28:0] sum;
   logic [28:0] carry;
@@ -131,8 +132,11 @@ module ecmp_lane (
     .gated_clk   (clock_h0)
   );
 
+  // The block compares take their own copy of the prefix half, so that the register can
+  // stand beside the sixteen compares instead of at the pins.
   always_ff @(posedge clock_h0) begin
     destination_h0 <= hdr_dst;
+    match_destination_h0 <= hdr_dst[127:64];
     flow_label_h0 <= hdr_flow_label;
     next_header_h0 <= hdr_next_header;
     bytes_h0 <= hdr_bytes;
@@ -145,7 +149,7 @@ module ecmp_lane (
   // H1 block compares and header decode. The lengths are sampled with the compares, and the
   // lowest matching block is picked at H2, where the shift has time to spare.
   ecmp_locator_compare u_locator_compare (
-    .destination    (destination_h0[127:64]),
+    .destination    (match_destination_h0),
     .locator_prefix (locator_prefix),
     .locator_enable (locator_enable),
     .locator_length (locator_length),
@@ -327,7 +331,8 @@ module ecmp_lane (
     base_h6 <= entry_h5[12:0];
     digit_one_h6 <= digit_one;
     digit_two_h6 <= digit_two;
-    digit_negative_h6 <= digit_negative;
+    // The top digit of a 13-bit size is never negative, so it has no flop
+    digit_negative_h6 <= digit_negative[5:0];
   end
 
   // H7 member index
@@ -336,7 +341,7 @@ module ecmp_lane (
     .base           (base_h6),
     .digit_one      (digit_one_h6),
     .digit_two      (digit_two_h6),
-    .digit_negative (digit_negative_h6),
+    .digit_negative ({1'b0, digit_negative_h6}),
     .sum            (sum),
     .carry          (carry)
   );

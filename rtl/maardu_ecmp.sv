@@ -4,7 +4,7 @@
 // rotating crossbar pairs every lane with one bank group in every cycle.
 module maardu_ecmp #(
   parameter int LANES       = 4,
-  parameter int SCAN_CHAINS = 21
+  parameter int SCAN_CHAINS = 24
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
