@@ -27,8 +27,8 @@ read_liberty $nldm/fakeram_256x64.lib
 # The rest follows the platform's own list, which placement repair uses too.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 
-# SLVT counts as 15% larger than its LVT twin, to keep it on the paths that need it.
-set_layout_estimate -figures {leak_price 0.15}
+# SLVT counts as 5% larger than its LVT twin, to keep it on the paths that need it.
+set_layout_estimate -figures {leak_price 0.05}
 
 # Wires
 read_lef $platform/lef/asap7_tech_1x_201209.lef

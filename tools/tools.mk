@@ -6,6 +6,10 @@ OPENROAD ?= openroad
 SIM      ?= poppy
 EQCHECK  ?= eqcheck
 
+# Settings of the place-and-route tool's own, sourced by the layout stages that take them
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # One list of sources, from design.json
 ifneq ($(wildcard design.json),)
 DESIGN_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')

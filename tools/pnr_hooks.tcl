@@ -1,0 +1,6 @@
+# Place-and-route tool settings, sourced by the placement stage through PNR_HOOKS.
+# Cell area counts for little here (the free area is sized for 62% utilization), so a
+# per cent of the period is priced at 20% of area instead of the default 1.2%, and the
+# setup repair runs more rounds. r08 took the placed slack from -67 ps to -26 ps this way.
+set_opt_config -area_per_period 20
+set_effort high
