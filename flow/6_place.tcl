@@ -9,6 +9,11 @@ source $wire_rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
 
+# Settings of the place-and-route tool itself, kept with the other tool files
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -29,7 +29,7 @@ $(STAGE_STAMPS)/4_pdn.sum: STAMP_INPUTS = $(FLOW_BUILD)/3_pins.def
 $(STAGE_STAMPS)/5_scan.sum: $(FLOW_BUILD)/4_pdn.odb
 $(STAGE_STAMPS)/5_scan.sum: STAMP_INPUTS = $(FLOW_BUILD)/4_pdn.def
 $(STAGE_STAMPS)/6_place.sum: $(FLOW_BUILD)/5_scan.odb
-$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def $(FUNC_SDC) $(wildcard constraints/*.sdc)
+$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def $(FUNC_SDC) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)

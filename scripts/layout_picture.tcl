@@ -18,5 +18,6 @@ gui::set_display_controls "Blockages/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 1000 [file normalize $::env(LAYOUT_PNG)]
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1000}]
+save_image -area $area -width $width [file normalize $::env(LAYOUT_PNG)]
 exit
