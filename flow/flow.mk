@@ -9,7 +9,7 @@ export FLOW_BUILD NETLIST FUNC_SDC
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place
 
-.PHONY: place floorplan check-floorplan check-floorplan-wrong clean-flow FORCE
+.PHONY: place floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -61,3 +61,9 @@ check-floorplan-wrong: $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# The README's picture of the placed design, committed with this rule as its generator
+README_PICTURE := doc/placed_layout.png
+
+readme-picture: $(PLACED_PNG)
+	convert $(PLACED_PNG) -resize 360x $(README_PICTURE)
