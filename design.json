@@ -42,6 +42,7 @@
     "top": "maardu_ecmp_tb",
     "files": [
       "tb/ecmp_model_pkg.sv",
+      "tb/ecmp_driver_pkg.sv",
       "tb/ecmp_bench.sv",
       "tb/maardu_ecmp_tb.sv"
     ],
@@ -49,8 +50,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=configuration",
+      "+test=small_group",
+      "+test=registers",
+      "+test=parse",
+      "+test=errors",
+      "+test=reset",
+      "+test=reset +seed=2 +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ecmp_model_pkg.sv",
