@@ -8,7 +8,7 @@ include flow/flow.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
-BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_bench.sv
+BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
 .PHONY: help test unit bench lanes early check-floorplan signoff-bench
 
@@ -38,7 +38,7 @@ unit:
 
 # Sign-off function checks on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
 
 # The project's own runs at other lane counts
 lanes:

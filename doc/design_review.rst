@@ -52,7 +52,8 @@ DR-10   A header could match with an old locator length and    minor     Matched
 DR-11   Plain TCP or UDP hashed on destination and flow        minor     Ports at offset 0 for outer Next Header 6,      run ``parse``
         label only                                                       17 and 132
 DR-12   With three lanes the pairing sent a lane to a bank     minor     Rotation modulo ``LANES``                       ``make lanes`` (the testbench at 2 and 3
-        group that does not exist                                                                                        lanes) and the crossbar unit test
+        group that does not exist                                                                                        lanes), the crossbar unit test and
+                                                                                                                         synthesis at 2 and 3 lanes (run r09)
 DR-13   The kit's SRAM model ORs a write into the old word     minor     The project's macro models replace the word     run ``configuration``: rewrites with fewer
                                                                                                                          set bits
 DR-14   The plan's macro power left out the SRAM views' own    minor     Both counted; straps sized for about 6.5 mA     sign-off power and drop of the first full

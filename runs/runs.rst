@@ -19,4 +19,5 @@ r05    placement  Booth, setup repair    -115.2     -13.0       not run   not ru
 r06    placement  bank group selects     -57.2      -2.57       not run   not run   n/a    15,502 (59.5%)       81,583, 23,319
 r07    placement  compare copy, CRC      -67.1      -3.36       not run   not run   n/a    15,128 (59.6%)       78,883, 22,675
 r08    placement  repair price, 24 scan  -40.0      -1.08       not run   not run   n/a    15,152 (59.6%)       78,860, 22,675
+r09    synthesis  LANES 3 (2: -69.7)     -76.4      n/a         not run   not run   n/a    n/a                  58,662, 17,117
 =====  =========  =====================  =========  ==========  ========  ========  =====  ===================  ==================
