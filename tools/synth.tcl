@@ -44,7 +44,12 @@ set_keep_registers
 set_reset_inputs rst_n
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $top {*}$rtl_files
+# A top parameter may be set from the environment, for the one-off runs at other lane counts
+set parameters {}
+if {[info exists ::env(SYNTH_LANES)]} {
+    lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # An always-enabled gate would otherwise be removed

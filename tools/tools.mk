@@ -41,3 +41,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 simulate      = $(SIM) sim $(2) --top $(1) --threads 4 $(3) > $(4) 2>&1
 sim_seed      = --seed $(1)
 sim_parameter = -G $(1)
+
+# One-off synthesis at another lane count: make synth-lanes2, synth-lanes3
+synth-lanes%: FORCE
+	mkdir -p build/synth-lanes$*
+	SYNTH_LANES=$* $(SYNTH) tools/synth.tcl $(DESIGN_TOP) build/synth-lanes$* $(DESIGN_FILES) > build/synth-lanes$*/synth.log 2>&1 \
+	  || { tail -30 build/synth-lanes$*/synth.log; exit 1; }
+	grep -h 'FLOW-040' build/synth-lanes$*/synth.log
