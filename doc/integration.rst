@@ -41,10 +41,12 @@ must be low in functional mode. The scan chains are ``scan_in[23:0]`` to
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF abstract, Liberty views for SS, TT and FF,
-the final netlist, SPEF and the SDC for both modes from the routed database.
-The pin order that the parser and rewrite stage must follow is written by the
-pin placement stage. The abstract shows the notch as an obstruction on every
+The hand-off views (GDS, LEF abstract, Liberty views for SS, TT and FF, the
+final netlist, SPEF and the SDC for both modes) come from the routed database,
+which the first full pass to GDS builds; none exists yet. The pin order that
+the parser and rewrite stage must follow is set by the pin placement stage
+(``flow/3_pins.tcl``): each lane's header pins together on the west edge, lane
+0 at the south, results likewise on the east edge below the notch. The abstract shows the notch as an obstruction on every
 layer. Signals use M1 to M7, the supply pins are the M7 straps, and the chip
 grid on M8 and M9 is expected to cross them with one VDD and one VSS strap
 every 20 um.

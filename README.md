@@ -35,14 +35,18 @@ the flow, unless the table says otherwise.
 | scan chains | at most 1,000 flops each | 24 chains planned (22,675 flops); not stitched yet | r08 |
 | header registered to key registered | at most 5 cycles | 4 cycles (H0 to H4), checked cycle for cycle by the lane unit test | unit |
 | member access, request to data back | at most 4 cycles | 4 cycles (H8 to H12) for every bank group, checked by the crossbar unit test | unit |
-| throughput | 4 lookups per cycle | testbench workload run: see `make bench` | bench |
+| throughput | 4 lookups per cycle | 4.000 over the workload's steady window (`bench_lookups_per_cycle`, sign-off bench check) | bench |
 | signals on M1 to M7 | no wire above M7 | holds in the flow settings and the placed design (floorplan check) | r08 |
 | static IR drop | within 3% per rail | not run (needs the routed design) | none |
 | outline | notch 40% x 45% | 263.8 x 378.0 um, notch 105.5 x 170.1 um | r08 |
 
-The sign-off command's early checks (lock, placement taps, exceptions,
-constraints, SDC) pass on the placed design of r08. What remains open is
-listed in `signoff/pending`.
+The sign-off command's lock, design and bench checks pass on the RTL (all 11
+testbench runs), and its early checks (lock, placement taps, exceptions,
+constraints, SDC) pass on the placed design of r08. The mutant check catches
+25 of 30 mutants over all modules, one short of its bar; the control bar
+passes. What remains open is listed in `signoff/pending`, and the design
+review with the run that covers each finding is in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Building and testing
 
