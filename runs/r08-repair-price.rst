@@ -49,3 +49,25 @@ The placed result stands at -40.0 ps, 5.9% of the period, against the
 5% asked for at this stage; what remains are the SRAM read paths, which the
 planned clock advance addresses, and the member index, whose first 200 ps
 are the wire from the H6 hash flop to the Booth selects.
+
+The floorplan stage's computation for r08, from its report::
+
+    netlist: 78820 cells, 40 macros, 22675 flops to swap
+    cell area 12666.2 um2, scan swap +1653.0, tree and repair +10%: planned 15751.1 um2
+    free area needed at 62%: 25405.1 um2
+    pair 36.44 um (two macros of 16.72, channel 3.00); tier 84.00 um
+    south block 220.64 x 170.00 um, north block 111.32 x 170.00 um
+    die 263.790 x 378.000 um (99712.6 um2); west band 43.146 um
+    notch 105.516 x 170.100 um from (158.274, 207.900), 40.0% x 45.0%
+    spine y 170.000 to 207.900 um (37.900 high); gap between north block and notch 3.808 um
+    rows: 2129 pieces, 25342.8 um2 of free area (25410.9 computed before snapping)
+    planned utilization of the free area: 62.2%; netlist cells alone: 50.0%
+    placement keep-outs: 16, notch obstructed on M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+The floorplan check passed every item on the placed design, among them::
+
+    pass  notch-empty          cells 0 , pins 0 , nets with wires 0
+    pass  utilization          cells 15152 um2 on 25410 um2 of free area: 59.6% (allowed 54.4 to 64.0)
+    pass  pins-header          2204 on the west edge, lanes apart from south to north: yes; misplaced: 0 
+    pass  pins-result          220 on the east edge below the notch, lanes apart from south to north: yes; clk at y 188.94 between lanes 1 and 2: yes; misplaced: 0 
+    pass  scan-flops           22675 scan flops, 0 without scan , 0 with SE not from scan_en 
