@@ -119,11 +119,6 @@ module ecmp_bench #(
     observed.cfg_out_last = cfg_out_last;
   endfunction
 
-  // Stimulus for the next edge
-
-
-
-
   // One clock edge: drive, wait, sample, check. The work runs in one clocked process, and
   // tick() only hands over to it, because the simulator copies a task body into every caller.
   int ticks_requested;
@@ -173,34 +168,6 @@ module ecmp_bench #(
     end
   endtask
 
-
-
-
-
-  // Configuration packets
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-  // Beats the master still has to transfer before the current packet's last beat
-
-
   task automatic wait_configuration(int limit = 3000);
     int start;
     start = edge_count;
@@ -225,47 +192,6 @@ module ecmp_bench #(
     end
   endtask
 
-  // Packet and header builders
-
-
-
-
-
-
-
-
-
-
-
-
-  // Standard locator blocks: overlapping pairs, every length and one disabled block
-
-
-
-
-
-
-
-
-
-
-
-
-  // Table contents
-
-
-
-
-
-
-
-
-
-
-
-
-
-
   // Configuration of a run
   task automatic program_locators();
     for (int block = 0; block < 16; block++) begin
@@ -284,18 +210,25 @@ module ecmp_bench #(
     end
   endtask
 
-  // Members 0 to 127, 4000 to 4031 and 8160 to 8191; groups on the fixed words 0, 2 and 4
-  // and on random words across the table
+  // Members 0 to 127, 4000 to 4031 and 8160 to 8191, and three regions whose word addresses
+  // differ from those of members 0 to 31 in one high bit each; groups on the fixed words 0, 2
+  // and 4 and on random words across the table
   task automatic setup_standard(int group_word_count);
     int word;
     program_locators();
     write_member_region(0, 32);
     write_member_region(1000, 8);
     write_member_region(2040, 8);
+    write_member_region(256, 8);
+    write_member_region(512, 8);
+    write_member_region(1024, 8);
     driver.regions.delete();
     driver.regions.push_back('{first: 0, count: 128});
     driver.regions.push_back('{first: 4000, count: 32});
     driver.regions.push_back('{first: 8160, count: 160});
+    driver.regions.push_back('{first: 1024, count: 32});
+    driver.regions.push_back('{first: 2048, count: 32});
+    driver.regions.push_back('{first: 4096, count: 32});
     driver.group_words.delete();
     driver.group_words.push_back(0);
     driver.group_words.push_back(2);
@@ -427,12 +360,6 @@ module ecmp_bench #(
   // ------------------------------------------------------------------------------------------
   // Random traffic with configuration interleaved
 
-
-
-
-
-
-
   task automatic test_random();
     int operations;
     operations = 160;
@@ -489,6 +416,15 @@ module ecmp_bench #(
       driver.register_read(8'h21);
       wait_configuration();
     end
+    for (int copy = 0; copy < LANES; copy++) begin
+      word = driver.member_words[driver.random_below(driver.member_words.size())];
+      for (int entry = 0; entry < 4; entry++) begin
+        driver.member_read(copy, 4 * word + entry);
+      end
+      word = driver.group_words[driver.random_below(driver.group_words.size())];
+      driver.group_read(copy, word);
+    end
+    wait_configuration();
     $display("FIGURE max_read_latency %0d", model.max_read_latency);
     $display("FIGURE max_write_latency %0d", model.max_write_latency);
 
@@ -589,6 +525,162 @@ module ecmp_bench #(
     end
   endtask
 
+  // Two words that differ in one address bit, looked up in turn on every lane with different
+  // contents, so that a hold compare that ignores the bit returns the wrong entry.
+  // Member word bits 0 to 10 (index bits 2 to 12) and group word bits 0 to 8 are taken in turn.
+  task automatic hold_aliasing();
+    int         member_word [2];
+    int         group_word [2];
+    int         entry;
+    bit [127:0] value [2];
+    header_t    flows [2];
+    for (int step = 0; step < 11; step++) begin
+      member_word[0] = driver.random_below(2048) & ~(1 << step);
+      member_word[1] = member_word[0] | (1 << step);
+      group_word[0] = driver.random_below(512) & ~(1 << (step % 9));
+      group_word[1] = group_word[0] | (1 << (step % 9));
+      entry = driver.random_below(4);
+      value[0] = driver.random_member_word();
+      value[1] = driver.random_member_word();
+      value[1][32 * entry +: 25] = value[0][32 * entry +: 25] ^ 25'h1A5A5;
+      for (int side = 0; side < 2; side++) begin
+        driver.member_write(member_word[side], value[side]);
+        driver.group_write(group_word[side], {2{driver.group_entry(4 * member_word[side] + entry, 0, step[0])}});
+      end
+      wait_configuration();
+      for (int side = 0; side < 2; side++) begin
+        flows[side] = driver.make_flow();
+        flows[side].group = 10'(2 * group_word[side] + step[1]);
+      end
+
+      // The two words in turn, in every cycle and then with one and two idle cycles between
+      driver.traffic_mode = TRAFFIC_FIXED;
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int cycle = 0; cycle < 12 * (gap + 1); cycle++) begin
+          for (int lane = 0; lane < MAX_LANES; lane++) begin
+            driver.fixed_header[lane] = flows[(cycle / (gap + 1)) % 2];
+          end
+          driver.set_lanes(cycle % (gap + 1) == 0 ? 100 : 0);
+          tick();
+        end
+      end
+      driver.set_lanes(0);
+    end
+    driver.traffic_mode = TRAFFIC_POOL;
+    run_cycles(RESULT_LATENCY + 2);
+  endtask
+
+  // Edges from the last beat of a write to the edge at which the engine takes the next packet
+  task automatic timed_write(output int latency);
+    while (model.engine != ENGINE_WRITE) begin
+      tick();
+    end
+    while (model.engine == ENGINE_WRITE) begin
+      tick();
+    end
+    latency = edge_count - model.packet_end_edge;
+  endtask
+
+  // A write is loaded while the lookup reads word X from the pending word's macro, and the next
+  // lookup repeats X. That one is a hold hit, so every copy drains in the cycle after the load and
+  // the write completes as with idle lanes, although every later lookup reads another word of
+  // the macro than the one before. The packet is timed so that its last beat lands at edge C.
+  task automatic drain_after_hold(bit group);
+    header_t flows [3];
+    int      words [4];
+    int      rows [4];
+    int      macro;
+    int      offset;
+    int      beats;
+    int      idle_latency;
+    int      latency;
+    int      end_edge;
+    int      lookup_edge;
+    int      choice;
+    bit [63:0]  group_value;
+    bit [127:0] member_value;
+
+    // Pending word, X and two words A and B, all in one macro
+    rows[0] = driver.random_below(group ? 256 : 4);
+    for (int index = 1; index < 4; index++) begin
+      rows[index] = (rows[0] + index * (group ? 37 : 1)) % (group ? 256 : 4);
+    end
+    if (group) begin
+      macro = driver.random_below(2);
+      for (int index = 0; index < 4; index++) begin
+        words[index] = 2 * rows[index] + macro;
+      end
+      for (int index = 1; index < 4; index++) begin
+        driver.group_write(words[index], {2{driver.group_entry(driver.random_below(128), 0, 1'b0)}});
+        flows[index - 1] = driver.make_flow();
+        flows[index - 1].group = 10'(2 * words[index]);
+      end
+      offset = 1;
+      beats = 2;
+    end else begin
+      macro = driver.random_below(8);
+      for (int index = 0; index < 4; index++) begin
+        words[index] = 8 * rows[index] + macro;
+      end
+      for (int index = 1; index < 4; index++) begin
+        driver.group_write(100 + index, {2{driver.group_entry(4 * words[index] + driver.random_below(4), 0, 1'b0)}});
+        flows[index - 1] = driver.make_flow();
+        flows[index - 1].group = 10'(200 + 2 * index);
+      end
+      offset = 10;
+      beats = 3;
+    end
+    wait_configuration();
+
+    // The same write with idle lanes
+    driver.set_lanes(0);
+    run_cycles(RESULT_LATENCY + 2);
+    group_value = driver.random_group_word();
+    member_value = driver.random_member_word();
+    if (group) begin
+      driver.group_write(words[0], group_value);
+    end else begin
+      driver.member_write(words[0], member_value);
+    end
+    timed_write(idle_latency);
+
+    // Under the timed traffic on every lane: A and B in turn, X at the load edge and after it
+    driver.traffic_mode = TRAFFIC_FIXED;
+    driver.set_lanes(100);
+    end_edge = edge_count + 30;
+    latency = -1;
+    while (edge_count < end_edge + 50) begin
+      lookup_edge = edge_count + 1 + offset;
+      if (lookup_edge == end_edge + 2 || lookup_edge == end_edge + 3) begin
+        choice = 0;
+      end else begin
+        choice = 1 + lookup_edge % 2;
+      end
+      for (int lane = 0; lane < MAX_LANES; lane++) begin
+        driver.fixed_header[lane] = flows[choice];
+      end
+      if (edge_count == end_edge - beats) begin
+        if (group) begin
+          driver.group_write(words[0], ~group_value);
+        end else begin
+          driver.member_write(words[0], ~member_value);
+        end
+      end
+      tick();
+      if (latency < 0 && edge_count > end_edge && model.engine != ENGINE_WRITE) begin
+        latency = edge_count - end_edge;
+      end
+    end
+    expect_true(model.packet_end_edge == end_edge,
+                $sformatf("the timed write ended at edge %0d, planned for %0d", model.packet_end_edge, end_edge));
+    expect_true(latency == idle_latency,
+                $sformatf("a %s write drained behind a hold hit took the next packet %0d edges after its last beat, with idle lanes %0d",
+                          group ? "group" : "member", latency, idle_latency));
+    driver.set_lanes(0);
+    driver.traffic_mode = TRAFFIC_POOL;
+    run_cycles(RESULT_LATENCY + 2);
+  endtask
+
   task automatic test_small_group();
     header_t    flow;
     result_t    original;
@@ -681,15 +773,26 @@ module ecmp_bench #(
     wait_configuration();
     driver.group_pool = '{5, 9};
     run_cycles(40);
+    driver.set_lanes(0);
+
+    // Hold compares and drains behind a hold hit
+    hold_aliasing();
+    drain_after_hold(1'b1);
+    drain_after_hold(1'b0);
   endtask
 
   // ------------------------------------------------------------------------------------------
   // Seed and locator writes under full traffic, judged at the sampling edges (DR-10)
 
   task automatic test_registers();
-    bit [63:0] first_prefix;
-    bit [63:0] second_prefix;
-    header_t   flow;
+    bit [63:0]  first_prefix;
+    bit [63:0]  second_prefix;
+    header_t    flow;
+    bit [63:0]  sweep_prefix [4][16];
+    bit [63:0]  sweep_value [16];
+    int         sweep_code [16];
+    bit [127:0] destination;
+    int         units;
 
     first_prefix = 64'h3ffe_0001_0000_0000;
     second_prefix = 64'h3ffe_0002_aaaa_bbbb;
@@ -764,6 +867,61 @@ module ecmp_bench #(
     wait_configuration();
     run_cycles(10);
 
+    // Every block at random prefixes and then at their complements, with the lengths rotated so
+    // that each block takes every length. On every lane each block is matched once and missed once
+    // for each bit of its compared units; the bits past its length are random.
+    for (int round = 0; round < 8; round++) begin
+      driver.set_lanes(0);
+      for (int block = 0; block < 16; block++) begin
+        if (round < 4) begin
+          sweep_prefix[round][block] = driver.random64();
+          sweep_value[block] = sweep_prefix[round][block];
+        end else begin
+          sweep_value[block] = ~sweep_prefix[round - 4][block];
+        end
+        sweep_code[block] = (block + round) % 4;
+        driver.register_write(8'(8'h20 + 2 * block), sweep_value[block]);
+        driver.register_write(8'(8'h21 + 2 * block), {61'h0, 2'(sweep_code[block]), 1'b1});
+      end
+      wait_configuration();
+
+      // Reads must leave every copy of the registers as it was
+      if (round == 0) begin
+        for (int address = 8'h20; address < 8'h40; address++) begin
+          driver.register_read(8'(address));
+        end
+        driver.register_read(REGISTER_SEED);
+        wait_configuration();
+      end
+      driver.crafted.delete();
+      for (int block = 0; block < 16; block++) begin
+        units = sweep_code[block] + 1;
+        for (int position = -1; position < 16 * units; position++) begin
+          destination = driver.random128();
+          for (int unit = 0; unit < units; unit++) begin
+            destination[127 - 16 * unit -: 16] = sweep_value[block][63 - 16 * unit -: 16];
+          end
+          if (position >= 0) begin
+            destination[127 - position] = ~destination[127 - position];
+          end
+          flow = driver.make_flow();
+          flow.dst = destination;
+          flow.group = 10'(block & 1);
+          repeat (LANES) begin
+            driver.crafted.push_back(flow);
+          end
+        end
+      end
+      driver.traffic_mode = TRAFFIC_LIST;
+      driver.set_lanes(100);
+      while (driver.crafted.size() > 0) begin
+        tick();
+      end
+    end
+    driver.set_lanes(0);
+    driver.traffic_mode = TRAFFIC_POOL;
+    run_cycles(RESULT_LATENCY + 2);
+
     // Every register written with bits above its width, then read back
     for (int block = 0; block < 16; block++) begin
       driver.register_write(8'(8'h20 + 2 * block), driver.random64());
@@ -781,13 +939,143 @@ module ecmp_bench #(
   endtask
 
   // ------------------------------------------------------------------------------------------
-  // Parse corner cases (DR-11 among them), each header seen through both hash halves
+  // Parse corner cases (DR-11 among them), each header seen through both hash halves, and
+  // the member index at its corners
 
+  // Inverse of an odd number modulo 2^16, by Newton's iteration
+  function automatic bit [15:0] odd_inverse(bit [15:0] value);
+    bit [15:0] inverse;
+    inverse = value;
+    repeat (4) begin
+      inverse = inverse * (16'd2 - value * inverse);
+    end
+    return inverse;
+  endfunction
 
+  // Flows and group sizes whose product has its low 16 bits within 8 of the carry into bit 16,
+  // at each of 0xFFF8 to 0x0007 through both hash halves, so that an error in a low bit of the
+  // multiplier moves the member index. Which way such an error goes depends on the low bits of
+  // the hash and the size, so every residue is taken.
+  task automatic member_index_corners();
+    localparam int TARGETS = 16;
+    header_t    flow;
+    bit [31:0]  hash;
+    bit [15:0]  hash16;
+    bit [15:0]  target;
+    bit [15:0]  size;
+    bit [31:0]  entries [2 * TARGETS];
+    header_t    flows [2 * TARGETS];
+    bit         taken [2 * TARGETS];
+    int         corner;
+    int         found;
+    int         tries;
+    int         base;
+    bit [28:0]  product;
+    bit [12:0]  member;
 
+    for (corner = 0; corner < 2 * TARGETS; corner++) begin
+      taken[corner] = 1'b0;
+    end
+    found = 0;
+    tries = 0;
+    while (found < 2 * TARGETS && tries < 1000) begin
+      tries++;
+      flow = driver.make_flow();
+      hash = model.configured_hash(flow);
+      for (int half = 0; half < 2; half++) begin
+        hash16 = half ? hash[31:16] : hash[15:0];
+        if (hash16 == 0) begin
+          continue;
+        end
+        for (int index = 0; index < TARGETS; index++) begin
+          corner = 2 * index + half;
+          target = 16'(index - TARGETS / 2);
+          // A product of 0 needs an even hash and a power of two as the size
+          if (target == 0 && !hash16[0]) begin
+            size = 16'h1;
+            while (!hash16[0]) begin
+              hash16 = hash16 >> 1;
+              size = size << 1;
+            end
+            size = 16'(17'h10000 / size);
+            hash16 = half ? hash[31:16] : hash[15:0];
+          end else if (hash16[0]) begin
+            size = target * odd_inverse(hash16);
+          end else begin
+            size = 0;
+          end
+          if (taken[corner] || size == 0 || size >= 8192) begin
+            continue;
+          end
+          base = driver.random_below(MEMBER_ENTRIES);
+          entries[corner] = {5'b00000, 1'(half), 13'(size), 13'(base)};
+          product = hash16 * 13'(size);
+          expect_true(product[15:0] == target,
+                      $sformatf("member index corner: %h times %0d gives %h", hash16, size, product));
+          member = 13'(base) + product[28:16];
+          driver.member_write(member >> 2, driver.random_member_word());
+          flow.group = 10'(2 + corner);
+          flows[corner] = flow;
+          taken[corner] = 1'b1;
+          found++;
+          break;
+        end
+      end
+    end
+    expect_true(found == 2 * TARGETS, $sformatf("only %0d member index corners found", found));
+    for (corner = 0; corner < 2 * TARGETS; corner += 2) begin
+      driver.group_write(1 + corner / 2, {entries[corner + 1], entries[corner]});
+    end
+    wait_configuration();
+    driver.crafted.delete();
+    for (corner = 0; corner < 2 * TARGETS; corner++) begin
+      repeat (LANES) begin
+        driver.crafted.push_back(flows[corner]);
+      end
+    end
+    driver.traffic_mode = TRAFFIC_LIST;
+    driver.set_lanes(100);
+    while (driver.crafted.size() > 0) begin
+      tick();
+    end
+    driver.set_lanes(0);
+    run_cycles(RESULT_LATENCY + 2);
+  endtask
 
-
-
+  // Groups of up to 8,191 members at bases across the table, so that every digit of the size
+  // reaches the multiplier: a fixed set first, then random sizes, half of them above 4,095.
+  // Their members are not all written, so these results are judged by member and hash, and by
+  // next hop and port where the entry was written.
+  task automatic wide_groups();
+    int sizes [8];
+    int low_base;
+    int high_base;
+    for (int round = 0; round < 4; round++) begin
+      if (round == 0) begin
+        sizes = '{8191, 4096, 4095, 5461, 2730, 7000, 1, 6553};
+      end else begin
+        for (int index = 0; index < 8; index++) begin
+          sizes[index] = index[0] ? 4096 + driver.random_below(4096) : 1 + driver.random_below(8191);
+        end
+      end
+      for (int index = 0; index < 8; index += 2) begin
+        low_base = driver.random_below(MEMBER_ENTRIES);
+        high_base = driver.random_below(MEMBER_ENTRIES);
+        driver.group_write(20 + index / 2, {driver.group_entry(high_base, sizes[index + 1], 1'b1),
+                                            driver.group_entry(low_base, sizes[index], 1'b0)});
+      end
+      wait_configuration();
+      model.allow_unknown_members = 1'b1;
+      driver.build_flow_pool(64);
+      driver.group_pool = '{40, 41, 42, 43, 44, 45, 46, 47};
+      driver.traffic_mode = TRAFFIC_POOL;
+      driver.set_lanes(100);
+      run_cycles(128);
+      driver.set_lanes(0);
+      run_cycles(RESULT_LATENCY + 2);
+      model.allow_unknown_members = 1'b0;
+    end
+  endtask
 
   task automatic test_parse();
     program_locators();
@@ -795,18 +1083,24 @@ module ecmp_bench #(
     driver.add_member_word(1);
     driver.group_write(0, {driver.group_entry(6, 0, 1'b1), driver.group_entry(5, 0, 1'b0)});
     wait_configuration();
+    driver.crafted_copies = LANES;
     driver.build_parse_cases();
-    $display("parse cases: %0d headers", driver.crafted.size());
+    driver.crafted_copies = 1;
+    $display("parse cases: %0d headers on every lane", driver.crafted.size() / LANES);
     driver.traffic_mode = TRAFFIC_LIST;
     driver.set_lanes(100);
     while (driver.crafted.size() > 0) begin
       tick();
     end
+    driver.set_lanes(0);
+    member_index_corners();
+    wide_groups();
 
     // Again with another seed, on lanes that are valid at random
     driver.register_write(REGISTER_SEED, {32'h0, driver.random32()});
     wait_configuration();
     driver.build_parse_cases();
+    driver.traffic_mode = TRAFFIC_LIST;
     driver.set_lanes(70);
     while (driver.crafted.size() > 0) begin
       tick();

@@ -27,7 +27,9 @@ package ecmp_driver_pkg;
 
     int lanes;
 
-    // The bench's own random numbers, so that every simulator sees the same stimulus
+    // The bench's own random numbers, so that every simulator sees the same stimulus. Each
+    // number is drawn in a statement of its own, because the order in which operands, arguments
+    // and the arms of ?: are evaluated is not defined, and the simulators differ there.
     bit [63:0] random_state;
 
     // Lanes
@@ -39,6 +41,7 @@ package ecmp_driver_pkg;
     header_t fixed_header [MAX_LANES];
     header_t pattern_header [2];
     header_t crafted[$];
+    int      crafted_copies;
 
     // Configuration master: a beat stays offered until it is transferred
     beat_t master_queue[$];
@@ -69,6 +72,7 @@ package ecmp_driver_pkg;
         random_state = 1;
       end
       traffic_mode = TRAFFIC_POOL;
+      crafted_copies = 1;
       for (int lane = 0; lane < MAX_LANES; lane++) begin
         lane_percent[lane] = 0;
         lane_group[lane] = -1;
@@ -232,6 +236,7 @@ package ecmp_driver_pkg;
       return stimulus;
     endfunction
 
+    // Configuration packets
     function void send(bit [63:0] data, bit last);
       beat_t beat;
       beat.data = data;
@@ -297,6 +302,7 @@ package ecmp_driver_pkg;
       master_presenting = 1'b0;
     endfunction
 
+    // Beats the master still has to transfer before the current packet's last beat
     function int beats_before_last();
       int position;
       if (master_presenting) begin
@@ -316,6 +322,7 @@ package ecmp_driver_pkg;
       return -1;
     endfunction
 
+    // Header builders
     function void bytes_random();
       for (int index = 0; index < 48; index++) begin
         packet_bytes[index] = random32()[7:0];
@@ -362,6 +369,7 @@ package ecmp_driver_pkg;
       return header;
     endfunction
 
+    // Standard locator blocks: overlapping pairs, every length and one disabled block
     function bit [63:0] standard_prefix(int block);
       case (block)
         0: return 64'h2001_0db8_0000_0000;
@@ -489,6 +497,7 @@ package ecmp_driver_pkg;
       end
     endfunction
 
+    // Table contents
     function bit [127:0] random_member_word();
       return random128();
     endfunction
@@ -589,6 +598,7 @@ package ecmp_driver_pkg;
       return choice == 32 ? REGISTER_SEED : 8'(REGISTER_LOCATOR_BASE + choice);
     endfunction
 
+    // Random traffic and configuration
     function void randomize_traffic();
       int choice;
       choice = random_below(6);
@@ -609,11 +619,14 @@ package ecmp_driver_pkg;
       end
     endfunction
 
+    // A crafted header through both hash halves, each repeated so that it can reach every lane
     function void add_crafted(header_t header);
-      header.group = 10'd0;
-      crafted.push_back(header);
-      header.group = 10'd1;
-      crafted.push_back(header);
+      for (int group = 0; group < 2; group++) begin
+        header.group = 10'(group);
+        repeat (crafted_copies) begin
+          crafted.push_back(header);
+        end
+      end
     endfunction
 
     function bit [127:0] destination_case(int index);
@@ -651,6 +664,7 @@ package ecmp_driver_pkg;
       end
     endfunction
 
+    // One malformed packet of each kind, by number
     function void malformed_packet(int kind);
       bit [63:0] header;
       case (kind)
@@ -816,6 +830,7 @@ package ecmp_driver_pkg;
       bit [7:0] srh_lengths [10];
       bit [7:0] srh_next [7];
       bit [7:0] routing_types [6];
+      bit [7:0] decoded [6];
       int       offset;
 
       crafted.delete();
@@ -824,6 +839,7 @@ package ecmp_driver_pkg;
       srh_lengths = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd4, 8'd5, 8'd6, 8'd7, 8'd9, 8'd255};
       srh_next = '{8'd41, 8'd4, 8'd6, 8'd17, 8'd132, 8'd43, 8'd59};
       routing_types = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd5, 8'd255};
+      decoded = '{8'd41, 8'd4, 8'd6, 8'd17, 8'd132, 8'd43};
 
       // Locator blocks: matches, near misses, overlaps, the disabled block and no match
       for (int index = 0; index < 16; index++) begin
@@ -896,6 +912,27 @@ package ecmp_driver_pkg;
           put_ipv4((length + 1) * 8, 4'(header_length), 8'd17, 1'b0, 13'd0);
           add_crafted(packed_header(8'd43, destination_case(random_below(17)), 10'd0));
         end
+      end
+
+      // Next Header and SRH selectors one bit away from every decoded code, and routing types
+      // one bit away from 4
+      foreach (decoded[index]) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          bytes_random();
+          put_ipv6(0, 8'd6);
+          put_ipv4(0, 4'd5, 8'd17, 1'b0, 13'd0);
+          add_crafted(packed_header(decoded[index] ^ (8'd1 << bit_index), destination_case(16), 10'd0));
+          bytes_random();
+          put_srh(decoded[index] ^ (8'd1 << bit_index), 8'd0, 8'd4);
+          put_ipv6(8, 8'd6);
+          add_crafted(packed_header(8'd43, destination_case(16), 10'd0));
+        end
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        bytes_random();
+        put_srh(8'd41, 8'd0, 8'd4 ^ (8'd1 << bit_index));
+        put_ipv6(8, 8'd17);
+        add_crafted(packed_header(8'd43, destination_case(16), 10'd0));
       end
 
       // IPv6 after an SRH at every offset that leaves part of it inside the 48 bytes

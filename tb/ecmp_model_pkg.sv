@@ -486,6 +486,7 @@ package ecmp_model_pkg;
     int  write_bound;
     int  idle_read_bound;
     bit  allow_unknown_tables;
+    bit  allow_unknown_members;
     int  forbidden_group;
     bit [15:0] forbidden_hops[$];
 
@@ -587,6 +588,7 @@ package ecmp_model_pkg;
       write_bound = 40;
       idle_read_bound = 8;
       allow_unknown_tables = 1'b0;
+      allow_unknown_members = 1'b0;
       forbidden_group = -1;
       max_read_latency = 0;
       max_write_latency = 0;
@@ -687,6 +689,7 @@ package ecmp_model_pkg;
     // Every result that the specification allows for one header: a group or member word
     // that a reset left unequal between copies gives two candidates.
     result_t candidates [4];
+    bit      candidate_partial [4];
     bit      table_unknown;
 
     function int expected_results(header_t header, int accept_edge);
@@ -717,8 +720,17 @@ package ecmp_model_pkg;
         hash16 = hash_half(group_values[group_choice], hash);
         member = member_index(group_values[group_choice], hash16);
         if (!member_view_known[member]) begin
-          table_unknown = 1'b1;
-          return 0;
+          if (!allow_unknown_members) begin
+            table_unknown = 1'b1;
+            return 0;
+          end
+          // The entry was never written: member and hash are still judged
+          candidates[count] = '0;
+          candidates[count].member = member;
+          candidates[count].hash = hash16;
+          candidate_partial[count] = 1'b1;
+          count++;
+          continue;
         end
         member_values[0] = member_view[member];
         member_values[1] = member_view_other[member];
@@ -728,10 +740,18 @@ package ecmp_model_pkg;
           candidates[count].port = member_values[member_choice][24:16];
           candidates[count].member = member;
           candidates[count].hash = hash16;
+          candidate_partial[count] = 1'b0;
           count++;
         end
       end
       return count;
+    endfunction
+
+    // Hash of a header against the configuration as last written
+    function bit [31:0] configured_hash(header_t header);
+      parse_t parse;
+      parse = parse_header(header, locators);
+      return crc32_key(parse.key, seed);
     endfunction
 
     // Result of a header against the configuration as last written
@@ -1114,6 +1134,7 @@ package ecmp_model_pkg;
       bit        expected_valid;
       int        count;
       bit        matched;
+      bit        partial;
       result_t   seen;
       in_flight_t entry;
 
@@ -1147,12 +1168,18 @@ package ecmp_model_pkg;
             continue;
           end
           matched = 1'b0;
-          if (!$isunknown({observed.res_next_hop[lane], observed.res_port[lane], observed.res_member[lane],
-                           observed.res_hash[lane]})) begin
-            for (int index = 0; index < count; index++) begin
-              if (seen == candidates[index]) begin
+          partial = 1'b0;
+          for (int index = 0; index < count; index++) begin
+            if (candidate_partial[index]) begin
+              if (!$isunknown({observed.res_member[lane], observed.res_hash[lane]}) &&
+                  seen.member == candidates[index].member && seen.hash == candidates[index].hash) begin
                 matched = 1'b1;
+                partial = 1'b1;
               end
+            end else if (!$isunknown({observed.res_next_hop[lane], observed.res_port[lane],
+                                      observed.res_member[lane], observed.res_hash[lane]}) &&
+                         seen == candidates[index]) begin
+              matched = 1'b1;
             end
           end
           if (forbidden_group == entry.header.group) begin
@@ -1172,10 +1199,10 @@ package ecmp_model_pkg;
             return;
           end
           results_checked++;
-          result_seen[lane] = 1'b1;
+          result_seen[lane] = !partial;
           result_value[lane] = seen;
           result_header[lane] = entry.header;
-          held_known[lane] = 1'b1;
+          held_known[lane] = !partial;
           held_result[lane] = seen;
         end else if (held_known[lane]) begin
           if ({observed.res_next_hop[lane], observed.res_port[lane], observed.res_member[lane],
