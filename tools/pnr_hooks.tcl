@@ -4,3 +4,7 @@
 # setup repair runs more rounds. r08 took the placed slack from -67 ps to -26 ps this way.
 set_opt_config -area_per_period 20
 set_effort high
+
+# Clock tree: skew bounded, so that the port registers stay near the mean arrival that
+# the port budgets count from (sign-off allows 5% of the period on ASAP7).
+set ::pnr_cts_options {-max_skew 25}
