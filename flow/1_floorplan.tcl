@@ -98,8 +98,9 @@ proc outline_width {band} {
 proc free_area {band} {
   global die_height notch_height notch_width_share south_width north_width block_height islands_area
   set width [outline_width $band]
+  set north_keepout [expr {(1.0 - $notch_width_share) * $width - $band}]
   return [expr {$width * $die_height - $notch_width_share * $width * $notch_height \
-    - ($south_width + $north_width) * $block_height + $islands_area}]
+    - ($south_width + $north_keepout) * $block_height + $islands_area}]
 }
 set low $band_width_min
 set high 1000.0
@@ -154,8 +155,10 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The north block's keep-out runs on to the notch: a strip of a few microns between them
+# took cells that drew BG3's and the spine's wires into it, and global routing overflowed there.
 set south_block [list $band 0 [expr {$band + $south_width}] $block_height]
-set north_block [list $band $north_bottom [expr {$band + $north_width}] $die_height]
+set north_block [list $band $north_bottom $notch_left $die_height]
 set notch [list $notch_left $spine_top $die_width $die_height]
 
 # One island in each channel at the tier boundary, snapped inward to sites and rows

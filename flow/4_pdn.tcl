@@ -36,6 +36,31 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# pdngen lets straps that end at the die edge run 9 nm past it; clip them to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clipped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType] [$box getDirection]
+      odb::dbSBox_destroy $box
+      incr clipped
+    }
+  }
+}
+puts "power grid: $clipped strap ends clipped to the die"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

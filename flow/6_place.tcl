@@ -1,4 +1,4 @@
-# Timing-driven global placement, design repair and legal placement at the slow corner
+# Timing-driven global placement, scan stitching, design repair and legal placement at the slow corner
 source flow/settings.tcl
 source $build_dir/outline.tcl
 read_checkpoint 5_scan
@@ -14,6 +14,10 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# A first placement for the scan chains' order and the enable tree's clusters, then the
+# timing-driven one with both in place
+global_placement -density $place_density
+source flow/scan_chains.tcl
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
@@ -69,3 +73,4 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/6_place_limits.txt
 
 write_checkpoint 6_place
+write_verilog $build_dir/6_place.v

@@ -7,12 +7,17 @@ PLACED_DEF := $(FLOW_BUILD)/6_place.def
 PLACED_PNG := $(FLOW_BUILD)/pictures/6_place.png
 export FLOW_BUILD NETLIST FUNC_SDC
 
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_final
 
-.PHONY: place floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
+.PHONY: place cts grt route final congestion-picture floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
+cts: $(FLOW_BUILD)/7_cts.odb
+grt: $(FLOW_BUILD)/8_grt.odb
+route: $(FLOW_BUILD)/9_route.odb
+final: $(FLOW_BUILD)/final.odb
+
 
 # Each stage reruns only when the content of its script, the settings or its input
 # checkpoint changes; the stamps' dates move only then.
@@ -29,7 +34,17 @@ $(STAGE_STAMPS)/4_pdn.sum: STAMP_INPUTS = $(FLOW_BUILD)/3_pins.def
 $(STAGE_STAMPS)/5_scan.sum: $(FLOW_BUILD)/4_pdn.odb
 $(STAGE_STAMPS)/5_scan.sum: STAMP_INPUTS = $(FLOW_BUILD)/4_pdn.def
 $(STAGE_STAMPS)/6_place.sum: $(FLOW_BUILD)/5_scan.odb
-$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def $(FUNC_SDC) $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def flow/scan_chains.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+
+$(STAGE_STAMPS)/7_cts.sum: $(FLOW_BUILD)/6_place.odb
+$(STAGE_STAMPS)/7_cts.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/6_place.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+
+$(STAGE_STAMPS)/8_grt.sum: $(FLOW_BUILD)/7_cts.odb
+$(STAGE_STAMPS)/8_grt.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/7_cts.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/9_route.sum: $(FLOW_BUILD)/8_grt.odb
+$(STAGE_STAMPS)/9_route.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/8_grt.def $(FLOW_BUILD)/8_grt.guide $(PNR_HOOKS)
+$(STAGE_STAMPS)/10_final.sum: $(FLOW_BUILD)/9_route.odb
+$(STAGE_STAMPS)/10_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -41,6 +56,12 @@ $(FLOW_BUILD)/%.odb: $(STAGE_STAMPS)/%.sum
 	$(PNR) -no_init -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+# The last stage writes the final database, DEF, netlist and parasitics under fixed names
+$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/10_final.sum
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PNR) -no_init -exit flow/10_final.tcl > $(FLOW_BUILD)/logs/10_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_final.log; exit 1; }
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.
 $(FLOW_BUILD)/pictures/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl
@@ -67,3 +88,11 @@ README_PICTURE := doc/placed_layout.png
 
 readme-picture: $(PLACED_PNG)
 	convert $(PLACED_PNG) -resize 360x $(README_PICTURE)
+
+# Global routing overflow over the floorplan, from the router's report of the final global route
+CONGESTION_PNG := $(FLOW_BUILD)/pictures/8_grt_congestion.png
+congestion-picture: $(CONGESTION_PNG)
+$(CONGESTION_PNG): $(FLOW_BUILD)/8_grt.odb scripts/congestion_picture.py
+	@mkdir -p $(FLOW_BUILD)/pictures
+	python3 scripts/congestion_picture.py $(FLOW_BUILD)/reports/8_grt_congestion.rpt $(FLOW_BUILD)/8_grt.def $@ \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

@@ -92,6 +92,14 @@ set clock_top_layer M7
 set supply_top_layer M7
 set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
+# Scan chains and the scan enable tree
+set scan_band_height 5.4
+set scan_special_registers {*u_reset*}
+set scan_leaf_tile 12.0
+set scan_branch_tile 60.0
+set scan_leaf_buffer BUFx4f_ASAP7_75t_L
+set scan_branch_buffer BUFx12f_ASAP7_75t_L
+
 # Placement
 set place_density 0.70
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
@@ -114,3 +122,7 @@ proc write_checkpoint {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }
+
+# Settings of the clock tree and routing stages, kept apart so that a change there
+# reruns only those stages
+source [file dirname [info script]]/settings_route.tcl

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block; the specification's limits come from the locked file.
-include = "signoff/maardu_ecmp.limits.toml"
+include = ["signoff/maardu_ecmp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

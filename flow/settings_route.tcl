@@ -1,0 +1,46 @@
+# Layout settings of the clock tree, routing and final stages
+
+# Clock tree
+set clock_wire_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_sink_cluster_size 32
+set cts_sink_cluster_diameter 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_pin clk
+set sram_clock_advance_near 20
+set sram_clock_advance_far 30
+set hold_margin 10
+
+# Routing
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Timing set-up of the stages after the clock tree
+proc read_timing_setup {} {
+  set ::clock_tree_built 1
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+  source $::wire_rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::repair_dont_use_cells
+  set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer -clock $::clock_bottom_layer-$::clock_top_layer
+  if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    uplevel #0 source $::env(PNR_HOOKS)
+  }
+}
+
+proc report_slack {file} {
+  set report [open $file w]
+  foreach {text delay} {setup max hold min} {
+    foreach line [list \
+      "$text worst slack [sta::format_time [sta::worst_slack_cmd $delay] 1] ps" \
+      "$text total negative slack [sta::format_time [sta::total_negative_slack_cmd $delay] 1] ps"] {
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}
+
