@@ -3,6 +3,8 @@ source flow/settings.tcl
 read_checkpoint 9_route
 read_timing_setup
 
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -11,7 +13,7 @@ check_placement -verbose
 write_checkpoint final
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_slack $build_dir/reports/10_final.txt

@@ -45,6 +45,9 @@ foreach block_name {south north} {
     for {set side 0} {$side < 2} {incr side} {
       set x [expr {$side == 0 ? $left : $right}]
       set orient $orientation($block_name,[expr {$side == 0 ? "left" : "right"}])
+      if {$owner eq "GROUP" && $side == 0} {
+        set orient $orientation(group,left)
+      }
       for {set tier 0} {$tier < $tiers} {incr tier} {
         set from_spine [expr {$block_name eq "south" ? $tiers - 1 - $tier : $tier}]
         set y [lindex $bottoms $tier]

@@ -152,9 +152,45 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     lappend branches [list $kind $index [$driver findITerm A] [lindex $loads 0] $channel_x $mouth_y]
   }
 }
-set connected [llength [lmap pin $sram_pins {expr {[$pin getNet] ne "NULL" ? $pin : [continue]}}]]
-if {$connected != [llength $sram_pins]} {
-  error "[expr {[llength $sram_pins] - $connected}] SRAM clock pins found no channel"
+# Pins that face the west band rather than a channel get a buffer in the band beside
+# them, one for each tier
+set band_pins(near) {}
+set band_pins(far) {}
+foreach pin $sram_pins {
+  if {[$pin getNet] eq "NULL"} {
+    lassign [pin_center $pin] x y
+    if {$x > $band + $channel_width} {
+      error "SRAM clock pin of [[$pin getInst] getName] at ($x, $y) faces neither a channel nor the band"
+    }
+    set tier_boundary [expr {$y < $spine_bottom ? [lindex $south_tier_bottom 1] : [lindex $north_tier_bottom 1]}]
+    if {$y < $spine_bottom} {
+      set kind [expr {$y >= $tier_boundary ? "near" : "far"}]
+    } else {
+      set kind [expr {$y < $tier_boundary ? "near" : "far"}]
+    }
+    lappend band_pins($kind) $pin
+  }
+}
+foreach kind {near far} {
+  set loads $band_pins($kind)
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set sum_y 0.0
+  foreach pin $loads {
+    set sum_y [expr {$sum_y + [lindex [pin_center $pin] 1]}]
+  }
+  set x [expr {$band - 2.0}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set driver [odb::dbInst_create $block $sram_buffer_master sram_clock_band_$kind]
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_band_$kind]
+  [$driver findITerm Y] connect $net
+  foreach pin $loads {
+    $pin connect $net
+  }
+  lappend branches [list $kind band [$driver findITerm A] [lindex $loads 0] $x $y]
 }
 
 # Each branch taps the tree where its SRAMs then see the mean register arrival less the
@@ -206,7 +242,7 @@ foreach branch $branches {
   }
   $input disconnect
   $input connect [$best getNet]
-  puts $report [format "channel %d %s: branch delay %.1f ps, tap %s" $index $kind $own_delay [tap_name $best]]
+  puts $report [format "channel %s %s: branch delay %.1f ps, tap %s" $index $kind $own_delay [tap_name $best]]
 }
 
 # The branches are wired by hand, so repairs keep them as they are

@@ -2,6 +2,10 @@
 source flow/settings.tcl
 read_checkpoint 7_cts
 read_timing_setup
+
+# Capacity kept back on each layer. Over the macros only M5 to M7 are free, and M6 is the
+# one horizontal layer there, so it keeps back almost nothing.
+set routing_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.2 M6 0.05 M7 0.2}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -9,7 +9,7 @@ export FLOW_BUILD NETLIST FUNC_SDC
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_final
 
-.PHONY: place cts grt route final congestion-picture floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
+.PHONY: place cts grt route final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -96,3 +96,7 @@ $(CONGESTION_PNG): $(FLOW_BUILD)/8_grt.odb scripts/congestion_picture.py
 	@mkdir -p $(FLOW_BUILD)/pictures
 	python3 scripts/congestion_picture.py $(FLOW_BUILD)/reports/8_grt_congestion.rpt $(FLOW_BUILD)/8_grt.def $@ \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+# Feed points of the sign-off IR drop run, committed with this rule as their generator
+power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(FLOW_BUILD)/4_pdn.def signoff/power_sources.toml

@@ -58,6 +58,10 @@ set orientation(south,left) MY
 set orientation(south,right) R0
 set orientation(north,left) R180
 set orientation(north,right) MX
+# The group table pair's west macros face the west band, where the lanes that read them
+# sit: with their pins in the channel, their wires crossed the macro on M6, the only
+# horizontal layer over it, and global routing overflowed there.
+set orientation(group,left) MX
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -1,4 +1,4 @@
-# Layout settings of the clock tree, routing and final stages
+# Layout settings of the clock tree and the stages after it
 
 # Clock tree
 set clock_wire_layer M5
@@ -8,14 +8,9 @@ set cts_sink_cluster_size 32
 set cts_sink_cluster_diameter 30
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
-set sram_clock_advance_near 20
-set sram_clock_advance_far 30
+set sram_clock_advance_near 40
+set sram_clock_advance_far 60
 set hold_margin 10
-
-# Routing
-set routing_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Timing set-up of the stages after the clock tree
 proc read_timing_setup {} {

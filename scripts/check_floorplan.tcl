@@ -173,7 +173,11 @@ foreach side {south north} {
     if {$half eq "left"} {
       lappend pair_lefts($side) [format %.3f $left]
     }
-    if {[$inst getOrient] ne $orientation($side,$half)} {
+    set expected $orientation($side,$half)
+    if {$owner eq "GROUP" && $half eq "left"} {
+      set expected $orientation(group,left)
+    }
+    if {[$inst getOrient] ne $expected} {
       lappend wrong_orient "[$inst getName] [$inst getOrient]"
     }
     if {[lindex $columns $column] ne $owner} {
@@ -184,7 +188,7 @@ foreach side {south north} {
 verdict macro-count [expr {[llength $macros(south)] == 24 && [llength $macros(north)] == 16}] \
   "south block [llength $macros(south)], north block [llength $macros(north)]"
 verdict macro-orientation [expr {[llength $wrong_orient] == 0}] \
-  "pairs $orientation(south,left)/$orientation(south,right) south, $orientation(north,left)/$orientation(north,right) north; wrong: [llength $wrong_orient] [lrange $wrong_orient 0 2]"
+  "pairs $orientation(south,left)/$orientation(south,right) south, $orientation(north,left)/$orientation(north,right) north, group table west $orientation(group,left); wrong: [llength $wrong_orient] [lrange $wrong_orient 0 2]"
 verdict macro-columns [expr {[llength $wrong_owner] == 0}] \
   "south $south_columns, north $north_columns; misplaced: [llength $wrong_owner] [lrange $wrong_owner 0 2]"
 set unaligned {}
