@@ -8,3 +8,7 @@ set_effort high
 # Clock tree: skew bounded, so that the port registers stay near the mean arrival that
 # the port budgets count from (sign-off allows 5% of the period on ASAP7).
 set ::pnr_cts_options {-max_skew 25}
+
+# Extraction keeps its result on a layout that still has router faults, so that a first
+# pass with faults left gets parasitics and a timing report; sign-off judges the faults.
+set ::pnr_extract_options {-allow_connection_faults}
