@@ -1,6 +1,6 @@
 # Scan shift through the stitched netlist, and reset from an unknown state
 
-SCAN_NETLIST ?= build/flow/6_place.v
+SCAN_NETLIST ?= build/flow/final.v
 SCAN_CHAINS  ?= build/flow/reports/scan_chains.txt
 SCAN_SIM_DIR := build/scan-sim
 XCHECK_DIR   := build/xcheck
