@@ -1,25 +1,34 @@
-# Maardu-ECMP: RTL to placed layout, checks and sign-off runs
+# Maardu-ECMP: RTL to GDS, checks and sign-off runs
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/simulation_checks.mk
+include tools/eqcheck.mk
 include flow/flow.mk
+include tools/gds.mk
+include scripts/timing_checks.mk
+include scripts/latency.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
-.PHONY: help test unit bench lanes early check-floorplan signoff-bench
+.PHONY: help test unit bench lanes early layout routed-checks own-checks signoff
 
 help:
 	@echo "make synth            synthesis of the full design"
 	@echo "make place            floorplan, macros, pins, power grid, scan swap and placement"
+	@echo "make layout           placement, clock tree, routing, fill, final netlist, parasitics and GDS"
 	@echo "make unit             unit testbenches in the simulator"
-	@echo "make bench            sign-off lock, design and bench checks"
+	@echo "make bench            sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make lanes            the project's own testbench runs at LANES = 2 and 3"
 	@echo "make early            sign-off early checks on the placed design"
 	@echo "make check-floorplan  the placed design against the floorplan plan"
+	@echo "make routed-checks    sign-off checks on the routed design that CI runs"
+	@echo "make own-checks       the project's own checks on the final layout and netlist"
+	@echo "make signoff          the layout, the own checks and the whole sign-off run"
 	@echo "make test             everything that CI runs"
 
 # Unit testbenches
@@ -38,7 +47,7 @@ unit:
 
 # Sign-off function checks on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # The project's own runs at other lane counts
 lanes:
@@ -55,8 +64,34 @@ lanes:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# The routed layout and its hand-off files
+layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+
+# Sign-off checks on the routed design: constraints, macros, supplies, routing and slack.
+# Misses that signoff/pending lists leave the verdict PARTIAL; any other fails.
+routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only sdc,constrained,macros,grid,routing,antenna,slack --out build/signoff-routed
+
+# The project's own checks on the final layout and netlist, each seen to fail on a bad input
+OWN_CHECKS := scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong \
+              check-clocks check-clocks-wrong bank-group-table latency latency-wrong equiv equiv-wrong
+
+own-checks: $(FLOW_BUILD)/final.odb
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "--- $$check: passed"; \
+	  else echo "--- $$check: FAILED"; failed=1; fi; \
+	done; exit $$failed
+
+# From a clean checkout: the layout to GDS, the own checks and the whole sign-off run
+signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
+
 # Everything that CI runs, each step judged on its own, with one closing count
-TEST_STEPS := unit bench lanes synth place check-floorplan check-floorplan-wrong early
+TEST_STEPS := unit bench lanes synth place check-floorplan check-floorplan-wrong early layout routed-checks $(OWN_CHECKS)
 
 test:
 	@mkdir -p build/test

@@ -478,7 +478,12 @@ each lane's parse, key and CRC logic, lane 0 in the south. Macros stand upright
 with their pins on M4 facing their pair's channel (R0 and MY in the south block,
 MX and R180 in the north block), so the clock pins of the near tier face the
 spine and those of the far tier face the tier boundary, where each channel has a
-small placement island for a clock buffer and repeaters. Nothing is placed or
+small placement island for a clock buffer and repeaters. The group table pair is
+the exception: its west macros (MX) face the west band, where the lanes that read
+them sit. With their pins in the channel, every wire from the lanes crossed the
+macro on M6, the only horizontal layer above it, and global routing overflowed
+there (run r11). The north block's keep-out runs on to the notch, so no cell
+sits in the strip of a few microns between them (run r10). Nothing is placed or
 routed in the notch.
 
 Header pins enter along the west edge in lane order, lane 0 at the south end.
@@ -497,10 +502,17 @@ Clocking and power
 ------------------
 
 There is one clock, ``clk``, at 678 ps in the functional mode and 10 ns in scan
-shift, with no asynchronous inputs. It enters on the east edge at the spine. A
-trunk runs west along the spine with branches north and south. SRAM clock pins
-are driven from buffers at the channel mouths and in the channel islands, timed
-with their registers or a few tens of picoseconds ahead of them, never behind.
+shift, with no asynchronous inputs. It enters on the east edge at the spine, where the
+register tree has its root. The SRAM clock pins are taken off the clock net while
+the register tree is built, since the tree builder would otherwise give them a
+branch of their own far ahead of the registers. Each channel then gets a buffer
+at its mouth for the near tier and one in its island, fed from the mouth, for the
+far tier, and the group table's band-facing macros get one buffer in the band for
+each tier. Each of these branches taps the register tree at the point from which
+its SRAMs arrive 40 ps (near tier) or 60 ps (far tier) ahead of the mean register
+arrival, never behind. The advance shortens the SRAM read paths, which bind, and
+eases the SRAMs' 50 ps input hold, while the paths into the macros had 97 ps or
+more to spare at placement (run r11).
 
 At SS, 0.63 V and 100 C, with 5% derates, 10% on the typical-only SRAM views and
 20 ps of setup uncertainty, a cycle leaves about 600 ps. Header inputs arrive

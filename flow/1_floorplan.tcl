@@ -67,7 +67,7 @@ if {2 * $group_height > $tier_height} {
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set south_width [expr {$south_pair_columns * $pair_width + 2 * $block_ring}]
 set north_width [expr {$north_pair_columns * $pair_width + 2 * $block_ring}]
-set block_height [expr {$tiers * $tier_height + 2 * $block_ring}]
+set block_height [expr {$tiers * $tier_height + ($tiers - 1) * $tier_gap + $tier_gap / 2 + 2 * $block_ring}]
 report_size [format "pair %.2f um (two macros of %.2f, channel %.2f); tier %.2f um" \
   $pair_width $macro_width $channel_width $tier_height]
 report_size [format "south block %.2f x %.2f um, north block %.2f x %.2f um" \
@@ -96,9 +96,9 @@ proc outline_width {band} {
   return [expr {max($band + $south_width, ($band + $north_width) / (1.0 - $notch_width_share))}]
 }
 proc free_area {band} {
-  global die_height notch_height notch_width_share south_width north_width block_height islands_area
+  global die_height notch_height notch_width_share south_width north_width block_height islands_area band_pin_halo
   set width [outline_width $band]
-  set north_keepout [expr {(1.0 - $notch_width_share) * $width - $band}]
+  set north_keepout [expr {(1.0 - $notch_width_share) * $width - $band + $band_pin_halo}]
   return [expr {$width * $die_height - $notch_width_share * $width * $notch_height \
     - ($south_width + $north_keepout) * $block_height + $islands_area}]
 }
@@ -137,8 +137,8 @@ set track_step 0.048
 set south_tier_bottom {}
 set north_tier_bottom {}
 for {set tier 0} {$tier < $tiers} {incr tier} {
-  lappend south_tier_bottom [snap_up [expr {$block_ring + $tier * $tier_height}] $track_step]
-  set bottom [expr {$north_bottom + $block_ring + $tier * $tier_height - 0.024}]
+  lappend south_tier_bottom [snap_up [expr {$block_ring + $tier * ($tier_height + $tier_gap)}] $track_step]
+  set bottom [expr {$north_bottom + $block_ring + $tier * ($tier_height + $tier_gap) - 0.024}]
   lappend north_tier_bottom [to_nanometres [expr {[snap_up $bottom $track_step] + 0.024}]]
 }
 
@@ -157,20 +157,23 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # The north block's keep-out runs on to the notch: a strip of a few microns between them
 # took cells that drew BG3's and the spine's wires into it, and global routing overflowed there.
+# On the west it reaches a little into the band, to leave room for the wires into the
+# group table macros' pins, which face the band.
 set south_block [list $band 0 [expr {$band + $south_width}] $block_height]
-set north_block [list $band $north_bottom $notch_left $die_height]
+set north_block [list [expr {$band - $band_pin_halo}] $north_bottom $notch_left $die_height]
 set notch [list $notch_left $spine_top $die_width $die_height]
 
-# One island in each channel at the tier boundary, snapped inward to sites and rows
+# One island in each channel at the tier boundary, snapped inward to sites and rows and kept
+# clear of the macros, whose obstructions the island rows' rails would otherwise meet
 set islands {}
 foreach {column_count tier_bottoms} [list $south_pair_columns $south_tier_bottom $north_pair_columns $north_tier_bottom] {
-  set boundary [lindex $tier_bottoms 1]
+  set boundary [expr {[lindex $tier_bottoms 1] - $tier_gap / 2}]
   set island_bottom [snap_near [expr {$boundary - $island_height / 2}] $row_height]
   set island_top [to_nanometres [expr {$island_bottom + [snap_near $island_height $row_height]}]]
   for {set column 0} {$column < $column_count} {incr column} {
     set channel_left [expr {[lindex $column_left $column] + $macro_width}]
-    set island_left [snap_up $channel_left $site_width]
-    set island_right [to_nanometres [expr {floor(($channel_left + $channel_width) / $site_width + 1e-6) * $site_width}]]
+    set island_left [snap_up [expr {$channel_left + $island_margin}] $site_width]
+    set island_right [to_nanometres [expr {floor(($channel_left + $channel_width - $island_margin) / $site_width + 1e-6) * $site_width}]]
     lappend islands [list $island_left $island_bottom $island_right $island_top]
   }
 }
@@ -282,7 +285,7 @@ close $sizes
 set outline [open $build_dir/outline.tcl w]
 puts $outline "# Written by flow/1_floorplan.tcl"
 foreach name {band die_width die_height notch_left spine_bottom spine_top north_bottom block_height
-              macro_width tier_height group_height pair_width channel_width column_left
+              macro_width tier_height tier_gap group_height pair_width channel_width column_left
               south_tier_bottom north_tier_bottom islands cell_area planned_area row_area} {
   puts $outline [list set $name [set $name]]
 }

@@ -54,7 +54,7 @@ foreach block_name {south north} {
         if {$owner eq "GROUP"} {
           for {set half 0} {$half < 2} {incr half} {
             set lane [expr {2 * $tier + $half}]
-            put_macro $group_inst($lane,$side) $x [expr {$y + $half * $group_height}] $orient
+            put_macro $group_inst($lane,$side) $x [expr {$y + $half * ($group_height + $tier_gap / 2)}] $orient
           }
         } else {
           set macro [expr {4 * ($column - $first) + 2 * $from_spine + $side}]

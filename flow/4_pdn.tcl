@@ -13,8 +13,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set channel_middle [expr {[lindex $column_left 0] + $macro_width + $channel_width / 2}]
 set m5_pitch [expr {$pair_width / $m5_straps_per_pair}]
 set m5_offset [expr {fmod($channel_middle - $m5_strap_width - $m5_strap_spacing / 2, $m5_pitch)}]
+# A set of straps within a few microns of the west edge put its vias' M4 pads beside the
+# header pins there (731 router faults in run r13), so the pattern starts one pitch later.
+if {$m5_offset < $edge_strap_clearance} {
+  set m5_offset [expr {$m5_offset + $m5_pitch}]
+}
 set m7_pitch [expr {$pair_width / $m7_straps_per_pair}]
 set m7_offset [expr {fmod($channel_middle - $m7_strap_width - $m7_strap_spacing / 2, $m7_pitch)}]
+if {$m7_offset < $edge_strap_clearance} {
+  set m7_offset [expr {$m7_offset + $m7_pitch}]
+}
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -37,30 +45,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# pdngen lets straps that end at the die edge run 9 nm past it; clip them to the die.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set clipped 0
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set x1 [expr {max([$box xMin], [$die xMin])}]
-      set y1 [expr {max([$box yMin], [$die yMin])}]
-      set x2 [expr {min([$box xMax], [$die xMax])}]
-      set y2 [expr {min([$box yMax], [$die yMax])}]
-      if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
-        continue
-      }
-      odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType] [$box getDirection]
-      odb::dbSBox_destroy $box
-      incr clipped
-    }
-  }
-}
-puts "power grid: $clipped strap ends clipped to the die"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

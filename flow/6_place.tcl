@@ -18,6 +18,40 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 # timing-driven one with both in place
 global_placement -density $place_density
 source flow/scan_chains.tcl
+
+# An input that reaches anything but a register's data pin, such as a clock gate's enable,
+# gets a buffer at its pin, since sign-off asks for one at every port that switches
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en} || $net eq "NULL"} {
+    continue
+  }
+  set direct 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {!([regexp {^(SDFH|BUF)} [$master getName]] && [[$iterm getMTerm] getName] in {D A})} {
+      set direct 0
+    }
+  }
+  if {$direct} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+  set inner [odb::dbNet_create $block port_buffer_${buffered}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "port buffers: $buffered inputs reach more than a register's data pin"
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -136,14 +136,14 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     set driver [odb::dbInst_create $block $sram_buffer_master sram_clock_${kind}_$index]
     $driver setLocation [expr {round(($channel_x + $offset) * $dbu)}] [expr {round($mouth_y * $dbu)}]
     $driver setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_${kind}_$index]
+    set net [odb::dbNet_create $block sram_clock_${kind}_${index}_net]
     [$driver findITerm Y] connect $net
     if {$kind eq "far"} {
       set island_buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_island_$index]
       $island_buffer setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
       $island_buffer setPlacementStatus PLACED
       [$island_buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block sram_clock_island_$index]
+      set net [odb::dbNet_create $block sram_clock_island_${index}_net]
       [$island_buffer findITerm Y] connect $net
     }
     foreach pin $loads {
@@ -185,7 +185,7 @@ foreach kind {near far} {
   set driver [odb::dbInst_create $block $sram_buffer_master sram_clock_band_$kind]
   $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $driver setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_band_$kind]
+  set net [odb::dbNet_create $block sram_clock_band_${kind}_net]
   [$driver findITerm Y] connect $net
   foreach pin $loads {
     $pin connect $net

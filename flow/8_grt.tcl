@@ -5,7 +5,7 @@ read_timing_setup
 
 # Capacity kept back on each layer. Over the macros only M5 to M7 are free, and M6 is the
 # one horizontal layer there, so it keeps back almost nothing.
-set routing_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.2 M6 0.05 M7 0.2}
+set routing_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.2 M6 0.05 M7 0.2}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -30,12 +30,23 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_grt_limits.txt
 check_antennas -report_file $build_dir/reports/8_grt_antennas.txt
 
-# Detailed routing starts only from a global route without overflow; one with overflow is
-# kept under another name for a look
+# Detailed routing starts only from a global route whose overflow the detailed router can
+# take up: scattered gcell edges a few tracks over. In the routes of runs r11 to r13 the
+# global router's last rounds left 8 to 82 such edges, at most 4 tracks over, and padding
+# the cells beside them changed nothing; the detailed router then cleared every one of them
+# (its faults lay elsewhere). Anything more is kept under another name for a look.
+set overflow_edges_allowed 100
+set overflow_tracks_allowed 4
 set congestion [open $build_dir/reports/8_grt_congestion.rpt]
-set overflowing [regexp -all {violation type} [read $congestion]]
+set report [read $congestion]
 close $congestion
-if {$overflowing > 0} {
+set overflowing [regexp -all {violation type} $report]
+set worst 0
+foreach {all amount} [regexp -all -inline {congestion:(\d+)} $report] {
+  set worst [expr {max($worst, $amount)}]
+}
+puts "global route: $overflowing gcell edges over capacity, by at most $worst tracks"
+if {$overflowing > $overflow_edges_allowed || $worst > $overflow_tracks_allowed} {
   write_checkpoint 8_grt_overflow
   error "global route leaves $overflowing gcell edges over capacity"
 }

@@ -7,15 +7,17 @@ PLACED_DEF := $(FLOW_BUILD)/6_place.def
 PLACED_PNG := $(FLOW_BUILD)/pictures/6_place.png
 export FLOW_BUILD NETLIST FUNC_SDC
 
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_final
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_hold 11_setup 12_final
 
-.PHONY: place cts grt route final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
+.PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 grt: $(FLOW_BUILD)/8_grt.odb
 route: $(FLOW_BUILD)/9_route.odb
+hold: $(FLOW_BUILD)/10_hold.odb
+setup: $(FLOW_BUILD)/11_setup.odb
 final: $(FLOW_BUILD)/final.odb
 
 
@@ -43,8 +45,12 @@ $(STAGE_STAMPS)/8_grt.sum: $(FLOW_BUILD)/7_cts.odb
 $(STAGE_STAMPS)/8_grt.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/7_cts.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/9_route.sum: $(FLOW_BUILD)/8_grt.odb
 $(STAGE_STAMPS)/9_route.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/8_grt.def $(FLOW_BUILD)/8_grt.guide $(PNR_HOOKS)
-$(STAGE_STAMPS)/10_final.sum: $(FLOW_BUILD)/9_route.odb
-$(STAGE_STAMPS)/10_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/10_hold.sum: $(FLOW_BUILD)/9_route.odb
+$(STAGE_STAMPS)/10_hold.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_setup.sum: $(FLOW_BUILD)/10_hold.odb
+$(STAGE_STAMPS)/11_setup.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/10_hold.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_setup.odb
+$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/11_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -58,9 +64,9 @@ $(FLOW_BUILD)/%.odb: $(STAGE_STAMPS)/%.sum
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
 # The last stage writes the final database, DEF, netlist and parasitics under fixed names
-$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/10_final.sum
+$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(PNR) -no_init -exit flow/10_final.tcl > $(FLOW_BUILD)/logs/10_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/10_final.log; exit 1; }
+	$(PNR) -no_init -exit flow/12_final.tcl > $(FLOW_BUILD)/logs/12_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/12_final.log; exit 1; }
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.

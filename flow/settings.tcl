@@ -28,6 +28,16 @@ foreach flavor {LVT SLVT RVT} {
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
 lappend slow_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
+
+# The fast corner, for the last hold repair. The macros have one view, which serves both.
+set fast_libs {}
+foreach flavor {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]
+  }
+  lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_*.lib]
+}
+lappend fast_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Floorplan
@@ -37,13 +47,20 @@ set notch_width_share 0.40
 set notch_height_share 0.45
 set channel_width 3.0
 set block_ring 1.0
+set band_pin_halo 2.0
 set spine_height_min 38.0
 set band_width_min 20.0
 set island_width 3.0
 set island_height 3.0
+set island_margin 0.3
 set south_pair_columns 6
 set north_pair_columns 3
 set tiers 2
+# Macros stacked in a column stand apart by a small gap: where they abutted, a pin at the top
+# of the lower macro and one at the bottom of the upper lay too close for the router to reach
+# both (32 spacing faults, all at such corners). The gap is a whole number of M4 tracks, and
+# half of it parts the two group macros of a tier.
+set tier_gap 0.96
 
 # Cells that the netlist does not hold yet. The scan swap is counted exactly from the
 # flop masters. Tree and repair buffers are guessed at 10% of the cell area.
@@ -69,7 +86,9 @@ set tap_distance 25
 
 # Pins
 set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+# The south edge's pins stay below the M5 and M7 straps, which they met in the router's
+# spacing rules at the edge
+set pin_layers_vertical {M3 M3}
 set pin_corner_margin 1.0
 set clock_pin_layer M6
 
@@ -86,6 +105,7 @@ set m7_strap_width 0.544
 set m7_strap_spacing 1.0
 set m7_straps_per_pair 2
 set m6_m7_cut_pitch 0.078
+set edge_strap_clearance 2.0
 set supply_pin_layer M7
 
 # Routing layers
@@ -99,19 +119,33 @@ set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # Scan chains and the scan enable tree
 set scan_band_height 5.4
 set scan_special_registers {*u_reset*}
-set scan_leaf_tile 12.0
-set scan_branch_tile 60.0
+set scan_leaf_tile 5.0
+set scan_branch_tile 30.0
 set scan_leaf_buffer BUFx4f_ASAP7_75t_L
 set scan_branch_buffer BUFx12f_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 set setup_repair_margin 0
 set wire_rc_script $platform_dir/setRC.tcl
 
+# One corner a session, as sign-off times them: with both loaded, the clock gates' branches
+# took the slow latency at the fast corner too, and repair saw 14,599 hold misses where
+# sign-off found 302.
 proc read_views {} {
   foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_slow_views {} {
+  read_views
+}
+
+proc read_fast_views {} {
+  foreach lib $::fast_libs {
     read_liberty $lib
   }
 }

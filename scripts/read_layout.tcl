@@ -70,7 +70,7 @@ proc read_timing_views {} {
   if {[llength $other]} {
     give_up "views not at the SS corner: [llength $other] files such as [lindex $other 0]"
   }
-  read_views
+  read_slow_views
   # The checks often run beside a layout stage, so they take four threads, not the flow's eight.
   set_thread_count 4
 }
