@@ -49,6 +49,7 @@ foreach bterm [$block getBTerms] {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_$buffered]
   incr buffered
 }
 puts "port buffers: $buffered inputs reach more than a register's data pin"

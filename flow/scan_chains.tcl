@@ -123,12 +123,19 @@ proc cluster_by_tile {iterms tile} {
   }
   return $groups
 }
-proc buffer_tree_level {source_net loads tile master prefix} {
+proc buffer_tree_level {source_net loads tile master prefix max_loads} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
   set inputs {}
   set index 0
+  set groups {}
   dict for {tile_key members} [cluster_by_tile $loads $tile] {
+    set ordered [lsort -command compare_x $members]
+    for {set first 0} {$first < [llength $ordered]} {incr first $max_loads} {
+      lappend groups [lrange $ordered $first [expr {$first + $max_loads - 1}]]
+    }
+  }
+  foreach members $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $members {
@@ -153,6 +160,11 @@ proc buffer_tree_level {source_net loads tile master prefix} {
   }
   return $inputs
 }
+# A dense tile splits into neighbours of at most max_loads loads, west to east
+proc compare_x {first second} {
+  return [expr {[lindex [inst_center [$first getInst]] 0] - [lindex [inst_center [$second getInst]] 0]}]
+}
+
 # Buffers that placement's repair put on the enable are taken out first, so the tree is
 # built once, over all of its loads.
 set scan_enable [$block findNet scan_en]
@@ -189,8 +201,10 @@ foreach inst [lreverse $buffers] {
   incr removed
 }
 puts "scan enable: $removed buffers of placement's repair removed"
-set leaf_inputs [buffer_tree_level $scan_enable $enable_loads $scan_leaf_tile $scan_leaf_buffer scan_en_leaf]
-set branch_inputs [buffer_tree_level $scan_enable $leaf_inputs $scan_branch_tile $scan_branch_buffer scan_en_branch]
+set leaf_inputs [buffer_tree_level $scan_enable $enable_loads $scan_leaf_tile $scan_leaf_buffer scan_en_leaf \
+  $scan_leaf_loads]
+set branch_inputs [buffer_tree_level $scan_enable $leaf_inputs $scan_branch_tile $scan_branch_buffer scan_en_branch \
+  $scan_branch_loads]
 puts "scan enable: [llength $enable_loads] loads, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
 
 # Repairs keep the tree as it is built; the port's own net stays free for them

@@ -63,9 +63,10 @@ set tiers 2
 set tier_gap 0.96
 
 # Cells that the netlist does not hold yet. The scan swap is counted exactly from the
-# flop masters. Tree and repair buffers are guessed at 10% of the cell area.
+# flop masters. Tree, repair and hold buffers took 25.8% of the scan netlist's cell area in
+# run r13 (mostly hold buffers on the paths from the inputs), so the band is sized for 26%.
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set tree_and_repair_allowance 0.10
+set tree_and_repair_allowance 0.26
 
 # Macros
 # Member table bank groups by south pair column, west to east, and the north block's columns.
@@ -121,6 +122,8 @@ set scan_band_height 5.4
 set scan_special_registers {*u_reset*}
 set scan_leaf_tile 5.0
 set scan_branch_tile 30.0
+set scan_leaf_loads 20
+set scan_branch_loads 24
 set scan_leaf_buffer BUFx4f_ASAP7_75t_L
 set scan_branch_buffer BUFx12f_ASAP7_75t_L
 
