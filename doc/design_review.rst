@@ -5,8 +5,7 @@ The plan was reviewed before design work, and again later by reading the plan
 against the requirements. Each finding below gives the case that failed, how
 serious it was, what the design does about it, and the testbench run or layout
 run that covers it. Testbench runs are named by their ``+test=`` argument
-(``make bench`` runs them all). Rows whose run belongs to the first full pass
-to GDS say so, since that pass has not been made yet.
+(``make bench`` runs them all). Layout runs are those of ``runs/``.
 
 Serious findings
 ----------------
@@ -26,10 +25,12 @@ DR-3    Copies were written in different cycles, so a flow     serious   Pending
 DR-4    The macro rows did not fit the outline beside the      serious   Outline derived from the macro rows, notch      placement run r03 (die computed by script
         west band and under the notch                                    40% by 45%, free area at 62% utilization        from the macro rows and the cell area) and
                                                                                                                          ``make check-floorplan`` in CI
-DR-5    Far-tier SRAM clock pins were 85 to 169 um of          serious   Tiers face the spine and the tier boundary,     clock tree run of the first full pass
-        unbuffered wire from a buffer site                               with a placement island in every channel        (clock-pin slew and SRAM clock arrival)
-DR-6    A pair column carries about 680 nets to the spine,     serious   Signals also use M5 over the macros, strap      global route of the first full pass, with
-        more than the tracks of a narrow channel                         pitch set with that demand                      its congestion map at the channel mouths
+DR-5    Far-tier SRAM clock pins were 85 to 169 um of          serious   Tiers face the spine and the tier boundary,     clock tree of runs r10 to r15: own check
+        unbuffered wire from a buffer site                               with a placement island in every channel        ``check-clocks`` (SRAMs ahead, never over
+                                                                                                                         10 ps behind) and sign-off clock slew
+DR-6    A pair column carries about 680 nets to the spine,     serious   Signals also use M5 over the macros, strap      global routes of runs r10 to r15 and their
+        more than the tracks of a narrow channel                         pitch set with that demand                      congestion maps: the mouths stayed clear;
+                                                                                                                         overflow lay elsewhere (r10, r11)
 DR-7    Member index and 250 um of wire shared one stage       serious   Member index registered in the lane (H7),       placement run r03: placed slack of the
                                                                          request register at the crossbar (H8); the      member index and request paths
                                                                          hash half is selected before H6 (r01)
@@ -56,8 +57,9 @@ DR-12   With three lanes the pairing sent a lane to a bank     minor     Rotatio
                                                                                                                          synthesis at 2 and 3 lanes (run r09)
 DR-13   The kit's SRAM model ORs a write into the old word     minor     The project's macro models replace the word     run ``configuration``: rewrites with fewer
                                                                                                                          set bits
-DR-14   The plan's macro power left out the SRAM views' own    minor     Both counted; straps sized for about 6.5 mA     sign-off power and drop of the first full
-        1.345 pJ per clock edge                                          per member macro                                pass
+DR-14   The plan's macro power left out the SRAM views' own    minor     Both counted; straps sized for about 6.5 mA     sign-off power and drop, runs 2 and 3:
+        1.345 pJ per clock edge                                          per member macro                                285 mW; drop 3.6 to 3.9%, over the 3%
+                                                                                                                         limit, open in ``signoff/pending``
 DR-15   The west band was too full before buffering            minor     CRC stage 2 and member index may spill into     placed density of run r03
                                                                          the spine; the band widens with the cells
 DR-16   The outer Next Header is not among the listed          minor     None needed: the parser supplies it, as the     interface specification, section Ports

@@ -89,12 +89,6 @@ check-floorplan-wrong: $(PLACED_DEF)
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
-# The README's picture of the placed design, committed with this rule as its generator
-README_PICTURE := doc/placed_layout.png
-
-readme-picture: $(PLACED_PNG)
-	convert $(PLACED_PNG) -resize 360x $(README_PICTURE)
-
 # Global routing overflow over the floorplan, from the router's report of the final global route
 CONGESTION_PNG := $(FLOW_BUILD)/pictures/8_grt_congestion.png
 congestion-picture: $(CONGESTION_PNG)
@@ -106,3 +100,12 @@ $(CONGESTION_PNG): $(FLOW_BUILD)/8_grt.odb scripts/congestion_picture.py
 # Feed points of the sign-off IR drop run, committed with this rule as their generator
 power-sources: $(FLOW_BUILD)/4_pdn.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(FLOW_BUILD)/4_pdn.def signoff/power_sources.toml
+
+# The README's pictures of the routed design and of its global route's congestion, committed
+# with these rules as their generators
+README_PICTURE    := doc/routed_layout.png
+CONGESTION_PICTURE := doc/global_route_congestion.png
+
+readme-picture: $(FLOW_BUILD)/pictures/final.png $(CONGESTION_PNG)
+	convert $(FLOW_BUILD)/pictures/final.png -resize 360x $(README_PICTURE)
+	convert $(CONGESTION_PNG) -resize 360x $(CONGESTION_PICTURE)

@@ -4,20 +4,34 @@ Runs
 One line per run of synthesis or layout that decided something. Slack is the
 setup slack at SS with 5% derates, 10% on the SRAM views, 20 ps uncertainty and
 ideal clocks; synthesis slack is by ideal clocks and fan-out wires before any
-repair. Hold, overflow and DRC need the clock tree and routing, which no run
-has reached yet. Area is the standard-cell area; utilization is of the free
-area. Each run's record is the file of its name.
+repair. From r10 on, slack is read at the last stage the run reached: with the tree
+and placement estimates, on global routes, or extracted after detailed
+routing, as the column says; hold is at the slow corner in the flow, and the
+sign-off runs add the fast one. Overflow is of the last global route, DRC the
+detailed router's count. Area is the standard-cell area; utilization is of
+the free area. Each run's record is the file of its name.
 
-=====  =========  =====================  =========  ==========  ========  ========  =====  ===================  ==================
-run    stage      change                 WNS (ps)   TNS (ns)    hold      overflow  DRC    area (um2)           cells, flops
-=====  =========  =====================  =========  ==========  ========  ========  =====  ===================  ==================
-r01    synthesis  first full RTL         -147.5     -13.9       not run   not run   n/a    10,626               65,896, 19,134
-r02    synthesis  member index rewrite   -84.6      -5.10       not run   not run   n/a    10,693               66,282, 19,296
-r03    placement  first placement        -706.7     -41.6       not run   not run   n/a    12,966 (60.6%)       66,282, 19,296
-r04    placement  register copies        -465.0     -49.7       not run   not run   n/a    15,282 (60.3%)       80,055, 22,787
-r05    placement  Booth, setup repair    -115.2     -13.0       not run   not run   n/a    15,164 (59.4%)       79,863, 23,023
-r06    placement  bank group selects     -57.2      -2.57       not run   not run   n/a    15,502 (59.5%)       81,583, 23,319
-r07    placement  compare copy, CRC      -67.1      -3.36       not run   not run   n/a    15,128 (59.6%)       78,883, 22,675
-r08    placement  repair price, 24 scan  -40.0      -1.08       not run   not run   n/a    15,152 (59.6%)       78,860, 22,675
-r09    synthesis  LANES 3 (2: -69.7)     -76.4      n/a         not run   not run   n/a    n/a                  58,662, 17,117
-=====  =========  =====================  =========  ==========  ========  ========  =====  ===================  ==================
+===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
+run  stage      change                  WNS (ps)      TNS (ns)  hold     overflow    DRC      area (um2)      cells, flops
+===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
+r01  synthesis  first full RTL          -147.5        -13.9     not run  not run     n/a      10,626          65,896, 19,134
+r02  synthesis  member index rewrite    -84.6         -5.10     not run  not run     n/a      10,693          66,282, 19,296
+r03  placement  first placement         -706.7        -41.6     not run  not run     n/a      12,966 (60.6%)  66,282, 19,296
+r04  placement  register copies         -465.0        -49.7     not run  not run     n/a      15,282 (60.3%)  80,055, 22,787
+r05  placement  Booth, setup repair     -115.2        -13.0     not run  not run     n/a      15,164 (59.4%)  79,863, 23,023
+r06  placement  bank group selects      -57.2         -2.57     not run  not run     n/a      15,502 (59.5%)  81,583, 23,319
+r07  placement  compare copy, CRC       -67.1         -3.36     not run  not run     n/a      15,128 (59.6%)  78,883, 22,675
+r08  placement  repair price, 24 scan   -40.0         -1.08     not run  not run     n/a      15,152 (59.6%)  78,860, 22,675
+r09  synthesis  LANES 3 (2: -69.7)      -76.4         n/a       not run  not run     n/a      n/a             58,662, 17,117
+r10  tree       scan chains, SRAM tree  +20.3 (tree)  0         +4.5     11,084 trk  not run  n/r             n/r
+r11  global rt  group table faces band  -20.3 (grt)   -0.02     +8.3     8 edges     not run  n/r             n/r
+r12  route      first detailed route    +30.0 (ext)   0         +4.1     24 edges    32       n/r             n/r
+r13  final      tier gap, hold at FF    +10.9 (ext)   0         +18.1    50 edges    0        18,015 (71.1%)  118,440, 22,675
+r14  final      band for 26% growth     +29.1 (ext)   0         +19.5    53 edges    0        18,108 (62.3%)  117,228, 22,675
+r15  final      scan enable slews       +28.9 (ext)   0         +19.5    53 edges    0        18,110 (62.3%)  117,254, 22,675
+===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
+
+Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
+SIGNOFF FAIL: IR drop, port skew and slew open, the rest stale pending rows),
+run 3 on r14 (ended by the memory limit after 65 minutes), run 4 on r15 (not
+finished when the pass landed). n/r: not recorded.
