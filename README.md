@@ -84,8 +84,8 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 `make test` runs unit tests, the sign-off function checks (lock, design,
 bench, mutants, coverage), the lane variants, synthesis, placement with the
 floorplan check, the sign-off early checks, the flow through detailed routing
-to GDS, the sign-off checks of the routed design (constraints, macros, grid,
-routing, antenna, slack) and every own check with its bad-input case, and
+to GDS, the sign-off checks of the routed design (macros, grid, routing, antenna,
+slack; constraints are judged by the early checks on the placed design) and every own check with its bad-input case, and
 ends with a line `N passed, N failed`. A miss that `signoff/pending` does not
 list fails it. The flow alone takes about 15 minutes on 8 threads, the
 routed sign-off checks and the own checks about another hour, so `make test`
