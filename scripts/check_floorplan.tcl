@@ -88,7 +88,13 @@ foreach obstruction [$block getObstructions] {
   if {abs([lindex $covered 0] - [lindex $notch 0]) < 0.06 && abs([lindex $covered 1] - [lindex $notch 1]) < 0.28
       && [lindex $covered 2] >= $die_width && [lindex $covered 3] >= $die_height} {
     lappend blocked_layers [$layer getName]
+    set drawn_notch $covered
   }
+}
+# The notch as drawn, once it matches the shares, so that shapes at its snapped edge are
+# judged against that edge
+if {[info exists drawn_notch]} {
+  set notch $drawn_notch
 }
 set missing {}
 foreach name $obstruction_layers {
