@@ -73,3 +73,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 276.0 x 381.2 um, set by the macro rows and 62% utilization of the free area.
+[[goal]]
+figure = "die_area_um2"
+max = 105300
