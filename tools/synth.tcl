@@ -3,7 +3,9 @@
 lassign $argv top output_dir
 set rtl_files [lrange $argv 2 end]
 file mkdir $output_dir
-set_thread_count 8
+
+# Four threads, because synthesis often runs beside a layout stage on the same machine
+set_thread_count 4
 
 # Standard cells at SS, LVT first for the time unit
 set platform $::env(FLOW_HOME)/platforms/asap7
