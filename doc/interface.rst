@@ -45,7 +45,9 @@ port                   width       dir  function
 
 Each lane carries 551 header bits with its valid and 55 result bits. The outer
 Next Header is not among the header fields of the requirements, but the 48
-bytes cannot be parsed without it, so the upstream parser supplies it.
+bytes cannot be parsed without it, so the upstream parser supplies it. Bytes 4
+and 5 of the 48 (bits [351:336] of a lane's ``hdr_bytes``) lie in no field of
+the key, so these 16 pins of each lane have no load inside the block.
 
 =====================  ===============================  =========================
 ports                  timing (functional mode)         pins

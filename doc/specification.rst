@@ -444,9 +444,12 @@ flip-flop after synthesis and stitched into ``N`` chains of at most 1,000 flops.
 ``N`` is 24, the flop count over 950, rounded up. The first synthesis had
 19,134 flops (21 chains); the per-lane register copies and the other timing
 changes of runs r03 to r07 brought it to 22,675, so the count was fixed again
-at 24 before any chain was stitched. The
-ports ``scan_en``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` stand in the RTL,
-with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
+at 24 before any chain was stitched. Later, 50 flops that only ever held zero
+were taken out of the RTL, and synthesis then dropped 456 flops whose values
+reached only logic behind those zeros. The 22,169 flops that remain still need
+24 chains. The ports ``scan_en``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]``
+stand in the RTL, with the outputs tied low until the chains are stitched.
+Shift runs at 100 MHz.
 
 Each lane's wide stage registers (H0 to H7) are clocked through integrated clock
 gates enabled by the previous stage's valid bit, and the result register by the

@@ -145,18 +145,19 @@ module ecmp_config_engine #(
   logic [3:0]  header_copy;
   logic [7:0]  header_tag;
   logic [15:0] header_address;
-  logic [3:0]  header_error;
+  logic [1:0]  header_error;
   logic        header_load;
 
   assign header_load = beat_valid & beat_first;
 
+  // The header checks give only the codes 0 to 3, so the stored error has two bits
   always_ff @(posedge clk) begin
     if (header_load) begin
       header_opcode <= beat_data[47:44];
       header_copy <= beat_data[43:40];
       header_tag <= beat_data[39:32];
       header_address <= beat_data[15:0];
-      header_error <= header_status(beat_data[63:48], beat_data[47:44], beat_data[43:40]);
+      header_error <= 2'(header_status(beat_data[63:48], beat_data[47:44], beat_data[43:40]));
     end
   end
 
@@ -177,7 +178,7 @@ module ecmp_config_engine #(
 
   assign packet_opcode = beat_first ? beat_data[47:44] : header_opcode;
   assign packet_copy = beat_first ? beat_data[43:40] : header_copy;
-  assign packet_error = beat_first ? header_status(beat_data[63:48], beat_data[47:44], beat_data[43:40]) : header_error;
+  assign packet_error = beat_first ? header_status(beat_data[63:48], beat_data[47:44], beat_data[43:40]) : {2'b00, header_error};
   assign beat_index = beat_first ? 2'd0 : beats_seen;
   assign packet_end = beat_valid & beat_last;
   assign packet_clean = packet_error == STATUS_OK && beat_index == last_beat_index(packet_opcode);
@@ -321,8 +322,8 @@ module ecmp_config_engine #(
     response_status = STATUS_OK;
     if (state[STATE_STATUS]) begin
       response_load = 1'b1;
-      if (header_error != STATUS_OK) begin
-        response_status = header_error;
+      if ({2'b00, header_error} != STATUS_OK) begin
+        response_status = {2'b00, header_error};
       end else if (register_opcode && !register_address_valid) begin
         response_status = STATUS_ADDRESS;
       end else if (length_error) begin

@@ -60,7 +60,7 @@ module ecmp_lane (
   logic         inner_ipv4_h1;
   logic         inner_transport_h1;
   logic         inner_after_srh_h1;
-  logic [7:0]   transport_protocol_h1;
+  logic [4:0]   transport_protocol_h1;
 
   logic [127:0] shifted;
   logic [5:0]   offset_select;
@@ -73,7 +73,7 @@ module ecmp_lane (
   logic         inner_ipv4_h2;
   logic         inner_transport_h2;
   logic [5:0]   offset_select_h2;
-  logic [7:0]   transport_protocol_h2;
+  logic [4:0]   transport_protocol_h2;
 
   logic [127:0] inner_source;
   logic [127:0] inner_destination;
@@ -86,7 +86,7 @@ module ecmp_lane (
   logic [127:0]          inner_source_h3;
   logic [127:0]          inner_destination_h3;
   logic [7:0]            protocol_h3;
-  logic [11:0]           port_select_h3;
+  logic [9:0]            port_select_h3;
   logic [383:0]          bytes_h3;
   logic [ENTRY_BITS-1:0] entry_h3;
 
@@ -112,6 +112,7 @@ module ecmp_lane (
   logic [28:0] sum;
   logic [28:0] carry;
   logic        clock_h7;
+  logic [24:0] carry_h7;
 
   // Stage valid bits
   always_ff @(posedge clk) begin
@@ -174,6 +175,8 @@ module ecmp_lane (
     .gated_clk   (clock_h1)
   );
 
+  // The transport protocol is 0, 6, 17 or 132, which leaves bits 3, 5 and 6 clear. Those bits
+  // have no flop and go back in as zeros at the inner select.
   always_ff @(posedge clock_h1) begin
     destination_h1 <= destination_h0;
     flow_label_h1 <= flow_label_h0;
@@ -184,7 +187,7 @@ module ecmp_lane (
     inner_ipv4_h1 <= inner_ipv4;
     inner_transport_h1 <= inner_transport;
     inner_after_srh_h1 <= inner_after_srh;
-    transport_protocol_h1 <= transport_protocol;
+    transport_protocol_h1 <= {transport_protocol[7], transport_protocol[4], transport_protocol[2:0]};
   end
 
   // H2 block priority, shift and inner offset
@@ -241,7 +244,7 @@ module ecmp_lane (
     .inner_ipv4         (inner_ipv4_h2),
     .inner_transport    (inner_transport_h2),
     .offset_select      (offset_select_h2),
-    .transport_protocol (transport_protocol_h2),
+    .transport_protocol ({transport_protocol_h2[4], 2'b00, transport_protocol_h2[3], 1'b0, transport_protocol_h2[2:0]}),
     .inner_source       (inner_source),
     .inner_destination  (inner_destination),
     .protocol           (protocol),
@@ -255,13 +258,16 @@ module ecmp_lane (
     .gated_clk   (clock_h3)
   );
 
+  // Ports never start at 4-byte positions 1 and 3 (bytes 4 and 12), because a transport header
+  // starts on an 8-byte boundary or at least 20 bytes in, behind an IPv4 header. Those two
+  // select bits have no flop.
   always_ff @(posedge clock_h3) begin
     shifted_h3 <= shifted_h2;
     flow_label_h3 <= flow_label_h2;
     inner_source_h3 <= inner_source;
     inner_destination_h3 <= inner_destination;
     protocol_h3 <= protocol;
-    port_select_h3 <= port_select;
+    port_select_h3 <= {port_select[11:4], port_select[2], port_select[0]};
     bytes_h3 <= bytes_h2;
     entry_h3 <= group_entry[ENTRY_BITS-1:0];
   end
@@ -274,7 +280,7 @@ module ecmp_lane (
     .inner_destination   (inner_destination_h3),
     .protocol            (protocol_h3),
     .header_bytes        (bytes_h3),
-    .port_select         (port_select_h3),
+    .port_select         ({port_select_h3[9:2], 1'b0, port_select_h3[1], 1'b0, port_select_h3[0]}),
     .key                 (key)
   );
 
@@ -353,10 +359,15 @@ module ecmp_lane (
     .gated_clk   (clock_h7)
   );
 
+  // Carry bits 0, 1, 3 and 5 are zero for every hash and size and have no flop. Bit 0 is the
+  // carry row's shift, and the last compressor level never has two rows set at columns 0, 2
+  // and 4.
   always_ff @(posedge clock_h7) begin
     member_sum <= sum;
-    member_carry <= carry;
+    carry_h7 <= {carry[28:6], carry[4], carry[2]};
     member_hash <= hash_h6;
   end
+
+  assign member_carry = {carry_h7[24:2], 1'b0, carry_h7[1], 1'b0, carry_h7[0], 2'b00};
 
 endmodule
