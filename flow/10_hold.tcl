@@ -14,7 +14,7 @@ report_slack $build_dir/reports/10_hold_before.txt
 
 # A few picoseconds of margin cover the difference between this extraction and sign-off's
 set hold_repair_margin 5
-repair_routed [list repair_timing -hold -hold_margin $hold_repair_margin]
+repair_routed [list repair_hold $hold_repair_margin]
 detailed_route -output_drc $build_dir/reports/10_hold_drc.rpt \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 

@@ -29,6 +29,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_pitch -offset $m5_offset
+# One more M5 pair near the west edge: the rails of the cells between the header pins and
+# the first set ran 9 um to a strap, and the static drop there reached 3.85% (run r14).
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $die_width -offset $m5_west_strap_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \

@@ -3,6 +3,7 @@ source flow/settings.tcl
 source $build_dir/outline.tcl
 read_checkpoint 5_scan
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 read_sdc $func_sdc
 source $wire_rc_script
@@ -12,6 +13,48 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_
 # Settings of the place-and-route tool itself, kept with the other tool files
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
+}
+
+# The crossbar's registers are held below the notch's inner corner, where the plan puts the
+# crossbar between the lanes' request wires and the four bank groups
+if {[llength $crossbar_region_size]} {
+  lassign $crossbar_region_size region_width region_height
+  set region [odb::dbRegion_create $block crossbar]
+  odb::dbBox_create $region [expr {round(($notch_left - $region_width / 2) * $dbu)}] \
+    [expr {round(($spine_top - $region_height) * $dbu)}] [expr {round(($notch_left + $region_width / 2) * $dbu)}] \
+    [expr {round($spine_top * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set crossbar [odb::dbGroup_create $region crossbar]
+  foreach inst [$block getInsts] {
+    if {[string match $crossbar_cells [$inst getName]]} {
+      $crossbar addInst $inst
+    }
+  }
+  puts "crossbar: [llength [$crossbar getInsts]] cells held in $region_width x $region_height um below the notch corner"
+}
+
+# Each channel island keeps a place in its bottom row, clear of end caps and taps, for the
+# far tier's clock buffer, which the clock tree stage puts there
+set island_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set reserved_width [$island_clock_master getWidth]
+foreach island $islands {
+  lassign $island left bottom right top
+  set reserved_left [expr {round($left * $dbu)}]
+  set row_bottom [expr {round($bottom * $dbu)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] && [$box yMin] == $row_bottom && [$box xMin] < $reserved_left + $reserved_width
+          && [$box xMax] > $reserved_left} {
+        set reserved_left [$box xMax]
+        set moved 1
+      }
+    }
+  }
+  odb::dbBlockage_create $block $reserved_left $row_bottom [expr {$reserved_left + $reserved_width}] \
+    [expr {$row_bottom + [$island_clock_master getHeight]}]
 }
 
 # A first placement for the scan chains' order and the enable tree's clusters, then the
@@ -54,6 +97,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $buffered inputs reach more than a register's data pin"
 global_placement -timing_driven -density $place_density
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -71,7 +115,6 @@ global_connect
 # Reports
 estimate_parasitics -placement
 set report [open $build_dir/reports/6_place.txt w]
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set tap_area 0.0
 set cell_count 0

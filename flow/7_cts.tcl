@@ -94,6 +94,180 @@ proc tap_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc nearest_tap {x y} {
+  set best ""
+  set best_distance 1e9
+  foreach tap $::taps {
+    lassign [pin_center $tap] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Input registers ahead of the mean. The header's registers sit behind one clock gate in each
+# lane. Each of these gates takes its clock through a buffer of its own, from the tap that
+# brings its registers the input advance ahead of the ungated registers' mean, which cuts
+# the hold delay that every header input needs. Only these gates move: taps added to the
+# upper nets for every gate slowed the whole tree and spread it wider (trial on run r15).
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc takes_port {register} {
+  set net [[$register findITerm D] getNet]
+  foreach hop {0 1} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+proc mean_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [clock_arrival [tap_name $iterm]]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set gates {}
+set gated_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    set port_registers 0
+    foreach iterm $registers {
+      dict set gated_registers [[$iterm getInst] getName] 1
+      incr port_registers [takes_port [$iterm getInst]]
+    }
+    lappend gates [list $inst $registers [expr {2 * $port_registers > [llength $registers]}]]
+  }
+}
+set ungated {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated_registers [$inst getName]]} {
+    lappend ungated [$inst findITerm CLK]
+  }
+}
+set gate_report [open $build_dir/reports/7_cts_gate_taps.txt w]
+set gate_buffer_master [[ord::get_db] findMaster $gate_clock_buffer]
+set gate_index 0
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set ungated_mean [mean_arrival $ungated]
+  set largest_gap 0.0
+  foreach gate $gates {
+    lassign $gate inst registers input_domain
+    if {$input_domain} {
+      set gap [expr {[mean_arrival $registers] - $ungated_mean + $input_register_advance}]
+      set largest_gap [expr {max($largest_gap, abs($gap))}]
+    }
+  }
+  puts $gate_report [format "round %d: ungated register mean %.1f ps at SS, placement parasitics; largest gap %.1f ps" \
+    $round $ungated_mean $largest_gap]
+  foreach gate $gates {
+    lassign $gate inst registers input_domain
+    set clock_pin [$inst findITerm CLK]
+    if {!$input_domain} {
+      continue
+    }
+    set target [expr {$ungated_mean - $input_register_advance}]
+    set gate_arrival [clock_arrival [tap_name $clock_pin]]
+    set register_mean [mean_arrival $registers]
+    if {$gate_arrival eq "" || $register_mean eq "" || abs($register_mean - $target) <= $gate_tap_tolerance} {
+      continue
+    }
+
+    # A buffer of its own beside the gate, first on the nearest tap to measure its delay
+    set driver [[$clock_pin getNet] getName]
+    if {![string match clock_gate_tap_* $driver]} {
+      lassign [pin_center $clock_pin] x y
+      set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_tap_$gate_index]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_gate_tap_${gate_index}_net]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect [[nearest_tap $x $y] getNet]
+      incr gate_index
+      estimate_parasitics -placement
+    }
+    set buffer_input [lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] findITerm A] : [continue]}}] 0]
+    set tap_arrival [clock_arrival [tap_name [lindex [lmap iterm [[$buffer_input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]]
+    set own_delay [expr {[mean_arrival $registers] - $tap_arrival}]
+    set wanted [expr {$target - $own_delay}]
+    lassign [pin_center $clock_pin] x y
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+      set arrival [clock_arrival [tap_name $tap]]
+      if {$arrival eq "" || $arrival > $wanted + $gate_tap_tolerance} {
+        continue
+      }
+      lassign [pin_center $tap] tap_x tap_y
+      set cost [expr {abs($wanted - $arrival) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      puts $gate_report "[$inst getName]: no tap early enough for [format %.1f $wanted] ps"
+      continue
+    }
+    $buffer_input disconnect
+    $buffer_input connect [$best getNet]
+    puts $gate_report [format "%-50s %4d registers%s: at %.1f ps for %.1f, tap %s" [$inst getName] [llength $registers] \
+      [expr {$input_domain ? " (inputs)" : ""}] $register_mean $target [tap_name $best]]
+  }
+}
+estimate_parasitics -placement
+set ungated_mean [mean_arrival $ungated]
+puts $gate_report [format "after the taps: ungated register mean %.1f ps" $ungated_mean]
+foreach gate $gates {
+  lassign $gate inst registers input_domain
+  puts $gate_report [format "%-50s %4d registers%s: %+.1f ps from the ungated mean" [$inst getName] [llength $registers] \
+    [expr {$input_domain ? " (inputs)" : ""}] [expr {[mean_arrival $registers] - $ungated_mean}]]
+}
+close $gate_report
+puts "clock gates: $gate_index gates of input registers tapped by arrival"
+
 # Channels: the mouth on the spine and the island at the tier boundary
 set channels {}
 set row_height 0.27
@@ -103,6 +277,25 @@ foreach {side count mouth_y} [list south [llength $column_left] [expr {$spine_bo
     set channel_x [expr {[lindex $column_left $column] + $macro_width + $channel_width / 2}]
     lappend channels [list $channel_x $mouth_y $side]
   }
+}
+
+# The islands' reserved places are freed for their clock buffers
+set island_buffer_left {}
+foreach island $islands {
+  lassign $island left bottom right top
+  set found ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == round($bottom * $dbu) && [$box xMin] >= round($left * $dbu) && [$box xMax] <= round($right * $dbu)} {
+      set found [$box xMin]
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "island at ($left, $bottom) has no place kept for its clock buffer"
+  }
+  lappend island_buffer_left $found
 }
 
 # Each SRAM clock pin goes to its channel's mouth or island, whichever is nearer
@@ -140,7 +333,7 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     [$driver findITerm Y] connect $net
     if {$kind eq "far"} {
       set island_buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_island_$index]
-      $island_buffer setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
+      $island_buffer setLocation [lindex $island_buffer_left $index] [expr {round($bottom * $dbu)}]
       $island_buffer setPlacementStatus PLACED
       [$island_buffer findITerm A] connect $net
       set net [odb::dbNet_create $block sram_clock_island_${index}_net]
@@ -195,19 +388,6 @@ foreach kind {near far} {
 
 # Each branch taps the tree where its SRAMs then see the mean register arrival less the
 # advance of their tier. A first tap near the mouth measures the branch's own delay.
-proc nearest_tap {x y} {
-  set best ""
-  set best_distance 1e9
-  foreach tap $::taps {
-    lassign [pin_center $tap] tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 foreach branch $branches {
   lassign $branch kind index input load x y
   $input connect [[nearest_tap $x $y] getNet]
@@ -247,16 +427,23 @@ foreach branch $branches {
 
 # The branches are wired by hand, so repairs keep them as they are
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]]} {
+  if {[regexp {^(sram_clock_|clock_gate_tap_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Timing repair on the built tree: setup first, then hold with a small margin
+source flow/scan_reorder.tcl
+detailed_placement
+
+# Setup repair on the built tree. Hold waits for the routed wires: repaired here on
+# placement estimates, it took 12,416 buffers of which the global route then judged many
+# needless and asked for 9,138 more elsewhere (run r15).
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin
-repair_timing -hold -hold_margin $hold_margin
+report_checks -path_delay min -format summary -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+  > $build_dir/reports/7_cts_hold_endpoints.txt
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,8 +4,11 @@ read_checkpoint 7_cts
 read_timing_setup
 
 # Capacity kept back on each layer. Over the macros only M5 to M7 are free, and M6 is the
-# one horizontal layer there, so it keeps back almost nothing.
-set routing_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.2 M6 0.05 M7 0.2}
+# one horizontal layer there, so it keeps back nothing. The last overflow sat where the band
+# meets the macro columns, at the gaps between stacked macros, on M2 and M4: read muxes
+# that legalization had put into the band drew the macros' read data through those gaps.
+# There M2 0.4 and M4 0.15 left 40 edges over; M2 0.3 and M4 0.1 left 19 (trial on run r14).
+set routing_adjustments {M2 0.3 M3 0.3 M4 0.1 M5 0.2 M6 0.0 M7 0.2}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -17,7 +20,7 @@ report_slack $build_dir/reports/8_grt_first.txt
 # Repair on the routed estimates, then route again over the moved cells
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

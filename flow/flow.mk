@@ -9,7 +9,8 @@ export FLOW_BUILD NETLIST FUNC_SDC
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_hold 11_setup 12_final
 
-.PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong clean-flow readme-picture FORCE
+.PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong \
+        check-floorplan-routed check-floorplan-notch-wire clean-flow readme-picture FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -36,10 +37,10 @@ $(STAGE_STAMPS)/4_pdn.sum: STAMP_INPUTS = $(FLOW_BUILD)/3_pins.def
 $(STAGE_STAMPS)/5_scan.sum: $(FLOW_BUILD)/4_pdn.odb
 $(STAGE_STAMPS)/5_scan.sum: STAMP_INPUTS = $(FLOW_BUILD)/4_pdn.def
 $(STAGE_STAMPS)/6_place.sum: $(FLOW_BUILD)/5_scan.odb
-$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def flow/scan_chains.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def flow/scan_chains.tcl flow/scan_enable_tree.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/7_cts.sum: $(FLOW_BUILD)/6_place.odb
-$(STAGE_STAMPS)/7_cts.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/6_place.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/7_cts.sum: STAMP_INPUTS = flow/settings_route.tcl flow/scan_reorder.tcl $(FLOW_BUILD)/6_place.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/8_grt.sum: $(FLOW_BUILD)/7_cts.odb
 $(STAGE_STAMPS)/8_grt.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/7_cts.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
@@ -85,6 +86,22 @@ check-floorplan-wrong: $(PLACED_DEF)
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-wrong: the check passed a wrong input"; exit 1; \
 	else echo "check-floorplan-wrong: the check failed, as it must"; fi
+
+# The same check on the routed layout, and once on a copy with a wire drawn in the notch
+ROUTED_DEF := $(FLOW_BUILD)/final.def
+NOTCH_WIRE_DEF := build/checks/cases/notch_wire.def
+
+check-floorplan-routed:
+	CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-notch-wire:
+	@mkdir -p $(dir $(NOTCH_WIRE_DEF))
+	python3 tests/cases/notch_wire.py $(ROUTED_DEF) $(NOTCH_WIRE_DEF)
+	@CHECK_DEF=$(NOTCH_WIRE_DEF) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(NOTCH_WIRE_DEF:.def=.log) 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  notch-empty .*nets with wires 1' $(NOTCH_WIRE_DEF:.def=.log); then \
+	  echo "check-floorplan-notch-wire: the check failed on the wire in the notch, as it must"; \
+	else echo "check-floorplan-notch-wire: the check did not fail on the wire in the notch"; tail -5 $(NOTCH_WIRE_DEF:.def=.log); exit 1; fi
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -64,9 +64,11 @@ set tier_gap 0.96
 
 # Cells that the netlist does not hold yet. The scan swap is counted exactly from the
 # flop masters. Tree, repair and hold buffers took 25.8% of the scan netlist's cell area in
-# run r13 (mostly hold buffers on the paths from the inputs), so the band is sized for 26%.
+# run r13, mostly hold buffers on the paths from the inputs. With the input registers
+# clocked ahead, the chains in leaf order and the hold delay cells, they took 14.4% in
+# run r17, so the band is sized for 15%.
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set tree_and_repair_allowance 0.26
+set tree_and_repair_allowance 0.15
 
 # Macros
 # Member table bank groups by south pair column, west to east, and the north block's columns.
@@ -107,6 +109,7 @@ set m7_strap_spacing 1.0
 set m7_straps_per_pair 2
 set m6_m7_cut_pitch 0.078
 set edge_strap_clearance 2.0
+set m5_west_strap_offset 3.0
 set supply_pin_layer M7
 
 # Routing layers
@@ -129,6 +132,8 @@ set scan_branch_buffer BUFx12f_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
+set crossbar_cells {*u_crossbar.*}
+set crossbar_region_size {}
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 set setup_repair_margin 0

@@ -10,7 +10,25 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_advance_near 40
 set sram_clock_advance_far 60
-set hold_margin 10
+
+# Clock gates tapped by arrival, inputs ahead of the mean. The advance stays well inside
+# the port registers' window of 5% of the period (33.9 ps) at every corner.
+set gate_clock_buffer BUFx4f_ASAP7_75t_L
+set gate_tap_tolerance 5
+set input_register_advance 15
+
+# Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::pnr_hold_options]} {
+    set options $::pnr_hold_options
+  }
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$options
+  set_dont_use $::hold_cells
+}
 
 # Timing set-up of the stages after the clock tree
 proc read_timing_setup {} {

@@ -1,0 +1,109 @@
+# Scan enable buffer tree over the timing-driven placement. Built on the first placement,
+# its leaves lost their loads to the second one, and repair then drove four enable pins
+# 88 um apart from one small buffer (run r15).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan enable: one leaf buffer for each small tile of loads, one branch buffer for each
+# large tile of leaf buffers, all driven from the port. Repair sizes the root's wire later.
+proc cluster_by_tile {iterms tile} {
+  set groups [dict create]
+  foreach iterm $iterms {
+    lassign [inst_center [$iterm getInst]] x y
+    set span [expr {2.0 * $tile * $::dbu}]
+    dict lappend groups "[expr {int($x / $span)}],[expr {int($y / $span)}]" $iterm
+  }
+  return $groups
+}
+proc buffer_tree_level {source_net loads tile master prefix max_loads} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set inputs {}
+  set index 0
+  set groups {}
+  dict for {tile_key members} [cluster_by_tile $loads $tile] {
+    set ordered [lsort -command compare_x $members]
+    for {set first 0} {$first < [llength $ordered]} {incr first $max_loads} {
+      lappend groups [lrange $ordered $first [expr {$first + $max_loads - 1}]]
+    }
+  }
+  foreach members $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [inst_center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $buffer setLocation [expr {$sum_x / (2 * $count)}] [expr {$sum_y / (2 * $count)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    set input [$buffer findITerm A]
+    $input connect $source_net
+    lappend inputs $input
+    incr index
+  }
+  return $inputs
+}
+# A dense tile splits into neighbours of at most max_loads loads, west to east
+proc compare_x {first second} {
+  return [expr {[lindex [inst_center [$first getInst]] 0] - [lindex [inst_center [$second getInst]] 0]}]
+}
+
+# Buffers that placement's repair put on the enable are taken out first, so the tree is
+# built once, over all of its loads.
+set scan_enable [$block findNet scan_en]
+set enable_loads {}
+set frontier [list $scan_enable]
+set buffers {}
+set removed 0
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+        lappend buffers $inst
+      } else {
+        lappend enable_loads $iterm
+      }
+    }
+  }
+  set frontier $next
+}
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach inst [lreverse $buffers] {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan enable: $removed buffers of placement's repair removed"
+set leaf_inputs [buffer_tree_level $scan_enable $enable_loads $scan_leaf_tile $scan_leaf_buffer scan_en_leaf \
+  $scan_leaf_loads]
+set branch_inputs [buffer_tree_level $scan_enable $leaf_inputs $scan_branch_tile $scan_branch_buffer scan_en_branch \
+  $scan_branch_loads]
+puts "scan enable: [llength $enable_loads] loads, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
+
+# Repairs keep the tree as it is built; the port's own net stays free for them
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+global_connect
