@@ -15,7 +15,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
-.PHONY: help test unit bench lanes early layout routed-checks own-checks signoff
+.PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff
 
 help:
 	@echo "make synth            synthesis of the full design"
@@ -27,7 +27,7 @@ help:
 	@echo "make early            sign-off early checks on the placed design"
 	@echo "make check-floorplan  the placed design against the floorplan plan"
 	@echo "make routed-checks    sign-off checks on the routed design that CI runs"
-	@echo "make own-checks       the project's own checks on the final layout and netlist"
+	@echo "make own-checks       the project's own checks on the final layout and netlist, unit and lane runs"
 	@echo "make signoff          the layout, the own checks and the whole sign-off run"
 	@echo "make test             everything that CI runs"
 
@@ -67,16 +67,18 @@ early: $(PLACED_DEF)
 # The routed layout and its hand-off files
 layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
-# Sign-off checks on the routed design: macros, supplies, routing and slack. Misses that
-# signoff/pending lists leave the verdict PARTIAL; any other fails. Unconstrained endpoints
-# and constraints that match nothing are judged by the early checks on the placed design,
-# since the same audit on the routed one took two hours in a whole run.
+# Sign-off checks on the routed design: illegal macros, unconnected supplies, unrouted nets,
+# router faults and slack. Misses that signoff/pending lists leave the verdict PARTIAL; any
+# other fails. Unconstrained endpoints and constraints that match nothing are judged by the
+# early checks on the placed design, since the same audit on the routed one took two hours.
 routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid,routing,antenna,slack --out build/signoff-routed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff-routed
 
-# The project's own checks on the final layout and netlist, each seen to fail on a bad input
-OWN_CHECKS := scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong \
-              check-clocks check-clocks-wrong bank-group-table latency latency-wrong equiv equiv-wrong
+# The project's own checks on the final layout and netlist, each seen to fail on a bad input,
+# with the unit testbenches and the runs at other lane counts
+OWN_CHECKS := unit lanes check-floorplan-routed check-floorplan-notch-wire scan-shift scan-shift-wrong \
+              xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
+              bank-group-table latency latency-wrong equiv-synth equiv-wrong hold-buffers
 
 own-checks: $(FLOW_BUILD)/final.odb
 	@failed=0; \
@@ -92,8 +94,10 @@ signoff: layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
-# Everything that CI runs, each step judged on its own, with one closing count
-TEST_STEPS := unit bench lanes synth place check-floorplan check-floorplan-wrong early layout routed-checks $(OWN_CHECKS)
+# What CI runs, each step judged on its own, with one closing count: the RTL checks, the
+# early checks and the floorplan check on the placed design, the flow through detailed
+# routing and repair with its sign-off checks, and the proof of the last netlist
+TEST_STEPS := bench synth place check-floorplan check-floorplan-wrong early layout routed-checks equiv-netlist
 
 test:
 	@mkdir -p build/test

@@ -126,6 +126,9 @@ foreach bterm [$block getBTerms] {
 }
 set notch_pins [lsort -unique $notch_pins]
 set notch_wires {}
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -134,9 +137,18 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed wire's bounding box is not readable here, so its shapes are walked one by one
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [box_of $wire] $inner]} {
-    lappend notch_wires [$net getName]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $wire_paths begin $wire
+  while {[$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $wire_shape]} {
+      if {[overlaps [box_of [$wire_shape cget -shape]] $inner]} {
+        lappend notch_wires [$net getName]
+      }
+    }
   }
 }
 verdict notch-empty [expr {[llength $intruders] + [llength $notch_pins] + [llength $notch_wires] == 0}] \
