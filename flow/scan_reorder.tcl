@@ -51,6 +51,7 @@ proc is_special_register {name} {
   return 0
 }
 
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set listing [open $build_dir/reports/scan_chains.txt w]
 set chain 0
 set hops_before 0
@@ -74,27 +75,27 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     lappend members $inst
     set current [scan_input_after [[$inst findITerm QN] getNet]]
   }
-  # The buffer input that takes the chain's end to scan_out
-  set tail_load ""
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  while {$tail_load eq ""} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [repeater_kind [[$driver getMaster] getName]] eq ""} {
-      error "scan_out\[$chain\] is not driven through buffers"
-    }
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getInst] eq [lindex $members end]} {
-        set tail_load $input
-      }
+
+  # scan_out gets a buffer of its own for the new end. The repeaters that drove it from the
+  # old end may drive functional loads too, so they are only cut off the port; those left
+  # without loads go below.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set old_driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old_driver $iterm
     }
   }
+  if {$old_driver eq ""} {
+    error "scan_out\[$chain\] has no driver"
+  }
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  set old_box [[$old_driver getInst] getBBox]
+  $port_buffer setLocation [$old_box xMin] [$old_box yMin]
+  $port_buffer setPlacementStatus PLACED
+  $old_driver disconnect
+  [$port_buffer findITerm Y] connect $port_net
+  set tail_load [$port_buffer findITerm A]
 
   # Leaves in order of first visit; a stable sort keeps the placed order within a leaf
   set leaf_rank [dict create]
@@ -144,7 +145,6 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     puts $listing "$chain $position [$inst getName]"
     incr position
   }
-  $tail_load disconnect
   $tail_load connect $previous
   incr chain
 }
