@@ -34,10 +34,12 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/8_
 check_antennas -report_file $build_dir/reports/8_grt_antennas.txt
 
 # Detailed routing starts only from a global route whose overflow the detailed router can
-# take up: scattered gcell edges a few tracks over. In the routes of runs r11 to r13 the
-# global router's last rounds left 8 to 82 such edges, at most 4 tracks over, and padding
-# the cells beside them changed nothing; the detailed router then cleared every one of them
-# (its faults lay elsewhere). Anything more is kept under another name for a look.
+# take up: scattered gcell edges a few tracks over. In the routes of runs r11 to r19 the
+# global router's last rounds left 8 to 82 such edges, at most 4 tracks over, and the
+# detailed router cleared every one of them. The cause is read in r16's record: read
+# multiplexers legalized into the band draw SRAM read data through the gaps between
+# stacked macros. Lower adjustments, closed gaps, more rounds and larger channel islands
+# left 15 to 26 edges. Anything more is kept under another name for a look.
 set overflow_edges_allowed 100
 set overflow_tracks_allowed 4
 set congestion [open $build_dir/reports/8_grt_congestion.rpt]

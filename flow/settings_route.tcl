@@ -11,11 +11,13 @@ set sram_clock_pin clk
 set sram_clock_advance_near 40
 set sram_clock_advance_far 60
 
-# Clock gates tapped by arrival, inputs ahead of the mean. The advance stays well inside
-# the port registers' window of 5% of the period (33.9 ps) at every corner.
+# Clock gates of the input registers tapped by arrival. Tapped 15 ps ahead at the tree,
+# they ended 21 to 39 ps ahead of the mean after routing (run r19), past the port
+# registers' window of 5% of the period (33.9 ps), since the repairs after the tree
+# delay the ungated registers more. So they are tapped to the mean and come out ahead.
 set gate_clock_buffer BUFx4f_ASAP7_75t_L
 set gate_tap_tolerance 5
-set input_register_advance 15
+set input_register_advance 0
 
 # Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
 set hold_margin 0
