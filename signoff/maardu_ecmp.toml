@@ -3,10 +3,14 @@ include = ["signoff/maardu_ecmp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# The layout's folder; another run's layout is judged with -D layout=build/flow-rNN
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/maardu_ecmp.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
