@@ -515,7 +515,29 @@ each tier. Each of these branches taps the register tree at the point from which
 its SRAMs arrive 40 ps (near tier) or 60 ps (far tier) ahead of the mean register
 arrival, never behind. The advance shortens the SRAM read paths, which bind, and
 eases the SRAMs' 50 ps input hold, while the paths into the macros had 97 ps or
-more to spare at placement (run r11).
+more to spare at placement (run r11). Each island keeps a place free for its
+clock buffer while the logic is placed.
+
+The header's input registers sit behind one clock gate in each lane, and the
+tree builder hung those gates late. Each of the four gates takes its clock
+through a buffer of its own from the tap that brings its registers to the mean
+arrival of the ungated registers. The repairs after the tree delay the ungated
+registers a little more, so the header and configuration input registers end
+9 ps ahead of the mean on average, from 23 ps ahead to 17 ps behind (run r21).
+Ahead is the safe side for hold: an input's hold check counts
+from the mean arrival, without credit for the clock path that the two registers
+share, so each input needs about 50 ps of hold delay at SS with its register at
+the mean. A target 15 ps ahead at the tree put them 20 to 40 ps ahead after
+routing (run r19), past the window of 5% of the period (33.9 ps) that the port
+registers must keep at every corner.
+
+Once the tree is built, each scan chain is put in the order of its clock leaves,
+keeping its flops, so that a shift step crosses from one leaf to another only
+where the chain moves on (about 1,500 such steps in all, against about 10,000
+when stitched by location alone, run r21). The scan enable's buffer tree is built on the
+timing-driven placement. Hold is repaired at the slow corner on the global routes
+and at the fast corner on the extracted routed design, only where an end misses
+its margin, with the kit's hold delay cells.
 
 At SS, 0.63 V and 100 C, with 5% derates, 10% on the typical-only SRAM views and
 20 ps of setup uncertainty, a cycle leaves about 600 ps. Header inputs arrive
@@ -527,7 +549,10 @@ a register at its pin. The SRAM read (about 240 ps with derate), up to about
 LVT by default, with SLVT on at most 28% of them.
 
 VDD and VSS use M1 and M2 rails, M5 straps (which cross the macros' M4 supply
-rails), M6, and M7 straps that are the block's supply pins. Static drop is
+rails), M6, and M7 straps that are the block's supply pins. The regular M5 sets
+start 9 um in from the west edge to keep their vias clear of the header pins, so
+one more pair stands 3 um in, where the rails of the cells beside the header
+pins otherwise ran 9 um to a strap (run r14's drop of 3.85% lay there). Static drop is
 judged with feed points where an assumed chip M8 grid, one VDD and one VSS
 strap every 20 um, crosses the M7 straps, at the workload's power plus 0.4 mW
 per member macro and 1 mW per group macro, within 3% per rail.

@@ -29,9 +29,18 @@ r12  route      first detailed route    +30.0 (ext)   0         +4.1     24 edge
 r13  final      tier gap, hold at FF    +10.9 (ext)   0         +18.1    50 edges    0        18,015 (71.1%)  118,440, 22,675
 r14  final      band for 26% growth     +29.1 (ext)   0         +19.5    53 edges    0        18,108 (62.3%)  117,228, 22,675
 r15  final      scan enable slews       +28.9 (ext)   0         +19.5    53 edges    0        18,110 (62.3%)  117,254, 22,675
+r16  hold rt    tree, scan order, hold  n/r           n/r       n/r      24 edges    0        16,917 (n/r)    109,015, 22,675
+r17  final      hold on missed ends     +36.0 (ext)   0         +3.1     16 edges    0        16,386 (56.4%)  99,029, 22,675
+r18  final      RTL without constants   +29.1 (ext)   0         +13.9    19 edges    0        16,198 (56.2%)  100,541, 22,169
+r19  final      outline for 15% growth  +33.3 (ext)   0         +6.5     26 edges    0        16,028 (60.9%)  98,981, 22,169
+r20  final      scan_out buffer         +27.2 (ext)   0         +4.3     20 edges    0        15,956 (60.7%)  97,457, 22,169
+r21  final      inputs tapped to mean   +16.2 (ext)   0         +6.1     19 edges    0        15,910 (60.5%)  95,951, 22,169
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
 SIGNOFF FAIL: IR drop, port skew and slew open, the rest stale pending rows),
 run 3 on r14 (ended by the memory limit after 65 minutes), run 4 on r15 (not
-finished when the pass landed). n/r: not recorded.
+finished when the pass landed). Run 5, whole, on r15: see
+``signoff-run5-r15.rst``. r16 stopped in its setup stage (see its record); its
+figures are from the hold stage. r18 is not signed off by the cell check
+(utilization under 59%). n/r: not recorded.

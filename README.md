@@ -97,16 +97,16 @@ content of its inputs changes.
 
 | stage | what it does |
 |---|---|
-| 1 floorplan | outline from the macro rows and the cell area at 62% (26% allowed for tree, repair and hold buffers, as measured in r13) |
+| 1 floorplan | outline from the macro rows and the cell area at 62% (15% allowed for tree, repair and hold buffers, as measured in r17) |
 | 2 macros | bank groups by pair column, pins into the channels; the group table's west macros face the band |
 | 3 pins | headers west by lane, results and clock east at the spine, configuration and test south |
-| 4 power grid | M1 and M2 rails, M5, M6 and M7 straps; M7 straps are the supply pins |
+| 4 power grid | M1 and M2 rails, M5, M6 and M7 straps, one more M5 pair 3 um in from the west edge; M7 straps are the supply pins |
 | 5 scan | flops swapped for their scan twins |
-| 6 placement | first placement, 24 scan chains stitched by location, scan enable tree, port buffers, timing-driven placement and repair |
-| 7 clock tree | register tree from the east root; SRAM clocks from buffers at the channel mouths and islands, 40 ps (near tier) and 60 ps (far tier) ahead |
-| 8 global route | repair on routed estimates; congestion report and map |
+| 6 placement | first placement, 24 scan chains stitched by location, port buffers, timing-driven placement, scan enable tree, repair; islands keep a place for their clock buffer |
+| 7 clock tree | register tree from the east root; the header input registers' gates tapped to the mean arrival; SRAM clocks from buffers at the channel mouths and islands, 40 ps (near tier) and 60 ps (far tier) ahead; chains put in clock leaf order; setup repair |
+| 8 global route | setup repair and hold repair at SS on routed estimates; congestion report and map |
 | 9 detailed route | on the global route's guides |
-| 10 hold | hold repair at the fast corner on the routed design |
+| 10 hold | hold repair at the fast corner on the extracted routed design, only where an end misses its margin, with the kit's hold delay cells |
 | 11 setup | slew and setup repair at the slow corner on the routed design |
 | 12 final | filler, final database, DEF, netlist and SPEF; `make gds` merges the cells' layouts |
 
