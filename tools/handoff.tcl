@@ -1,0 +1,93 @@
+# Hand-off views from the final database, one corner a session
+source flow/settings.tcl
+
+set corner $::env(HANDOFF_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+set handoff_sdc $::env(HANDOFF_SDC)
+
+foreach path [list $build_dir/final.odb $build_dir/final.spef $handoff_sdc] {
+  if {![file readable $path]} {
+    puts stderr "handoff: cannot read $path"
+    exit 1
+  }
+}
+file mkdir $handoff_dir
+read_db $build_dir/final.odb
+set_thread_count 4
+
+# Physical views at the SS session only
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.raw.lef
+  write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $handoff_dir/${design}_pg.v
+}
+
+# Cell views of the corner
+switch $corner {
+  ss { read_slow_views }
+  ff { read_fast_views }
+  tt {
+    # The kit's TT views for the cells; the SRAM macros have one typical view at every corner.
+    foreach flavor {LVT SLVT RVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz] {
+          read_liberty $lib
+        }
+      }
+      read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_2*.lib]
+    }
+    read_liberty $platform_dir/lib/NLDM/$member_macro.lib
+    read_liberty $platform_dir/lib/NLDM/$group_macro.lib
+  }
+  default {
+    puts stderr "handoff: no corner $corner"
+    exit 1
+  }
+}
+
+# Parasitics go in ahead of the SDC, whose port budgets take the clock arrivals.
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $handoff_sdc
+set_propagated_clock [all_clocks]
+
+# Clock arrival at the registers
+set latency [open $handoff_dir/clock_latency_$corner.txt w]
+puts $latency "corner $corner"
+puts $latency "mean_arrival_ps [format %.1f [mean_clock_arrival clk]]"
+set outside [at_mean_arrival clk]
+set reference [lsearch -exact $outside -reference_pin]
+if {$reference >= 0} {
+  puts $latency "reference_pin [get_full_name [lindex $outside $reference+1]]"
+}
+
+# Port registers: the first register behind each input and the last ahead of each output
+set port_registers {}
+set ends [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]
+set starts [get_fanin -to [all_outputs] -startpoints_only -only_cells]
+foreach cell [concat $ends $starts] {
+  set name [get_full_name $cell]
+  if {$name ne ""} {
+    dict set port_registers $name 1
+  }
+}
+
+set port_latencies {}
+dict for {scene sinks} [::clock_arrival::sinks clk] {
+  dict for {pin time} $sinks {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_latencies $time
+    }
+  }
+}
+if {[llength $port_latencies] == 0} {
+  puts stderr "handoff: no port register found among the clock tree's sinks"
+  exit 1
+}
+set port_latencies [lsort -real $port_latencies]
+puts $latency "port_registers [llength $port_latencies]"
+puts $latency "port_register_min_ps [format %.1f [lindex $port_latencies 0]]"
+puts $latency "port_register_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$port_latencies] / [llength $port_latencies]}]]"
+puts $latency "port_register_max_ps [format %.1f [lindex $port_latencies end]]"
+close $latency
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.raw.lib
