@@ -10,6 +10,8 @@ include flow/flow.mk
 include tools/gds.mk
 include scripts/timing_checks.mk
 include scripts/latency.mk
+include tools/handoff.mk
+include scripts/handoff.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
@@ -28,6 +30,8 @@ help:
 	@echo "make check-floorplan  the placed design against the floorplan plan"
 	@echo "make routed-checks    sign-off checks on the routed design that CI runs"
 	@echo "make own-checks       the project's own checks on the final layout and netlist, unit and lane runs"
+	@echo "make handoff          hand-off views of the final layout in build/handoff"
+	@echo "make check-views      the hand-off views agree on ports and pins"
 	@echo "make signoff          the layout, the own checks and the whole sign-off run"
 	@echo "make test             everything that CI runs"
 
