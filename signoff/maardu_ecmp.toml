@@ -50,3 +50,16 @@ names = [
   "hdr_bytes[1496]", "hdr_bytes[1497]", "hdr_bytes[1498]", "hdr_bytes[1499]", "hdr_bytes[1500]", "hdr_bytes[1501]", "hdr_bytes[1502]", "hdr_bytes[1503]"
 ]
 reason = "bytes 4 and 5 of each lane's 48 header bytes lie in no field of the flow key"
+
+# Hand-off views that are committed, each against the one that make handoff just built
+[[rebuilt]]
+committed = "handoff/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
+[[rebuilt]]
+committed = "handoff/func.sdc"
+built = "build/handoff/func.sdc"
+
+[[rebuilt]]
+committed = "handoff/shift.sdc"
+built = "build/handoff/shift.sdc"
