@@ -2,9 +2,154 @@ Maardu-ECMP integration notes
 =============================
 
 ``maardu_ecmp`` is placed once in each of the chip's eight ingress pipelines,
-between the header parser and the rewrite stage. It is a flat hard block with
-its own notch, so the neighbouring meter block's SRAM stack can sit in the
-north-east corner.
+between the header parser and the rewrite stage. It is a flat hard block in
+ASAP7 with a notch in its north-east corner, so that the neighbouring meter
+block's SRAM stack can sit there. The figures below are read from the final
+layout of run r21, which was built from commit 985b639.
+
+Views
+-----
+
+``make handoff`` writes every view from the final routed database into
+``build/handoff/``. It reads the layout and never rebuilds it.
+
+=================================  ========================================================
+file                               contents
+=================================  ========================================================
+``maardu_ecmp.gds``                the merged layout
+``maardu_ecmp.v``                  the final netlist, without tap and filler cells
+``maardu_ecmp_pg.v``               the same netlist with ``VDD`` and ``VSS`` ports and
+                                   the cells' supply connections, for LVS
+``maardu_ecmp.lef``                the abstract
+``maardu_ecmp_{ss,tt,ff}.lib``     timing models, each written in a session of its corner
+``maardu_ecmp_{ss,tt,ff}.spef``    parasitics
+``func.sdc``, ``shift.sdc``        the constraints of both modes, each in one file
+``pin_order.csv``                  every signal port with its side, layer, place and lane
+=================================  ========================================================
+
+The pin order and the two SDC files are also committed under ``handoff/``,
+and sign-off checks that they equal the ones just built. ``make check-views``
+checks that the LEF, the netlist, the three models and the pin order list the
+same ports with the same directions and widths, and that every LEF pin lies on
+the side, layer and place of the pin order.
+
+The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have no layout in
+the kit, so they are empty cells of their LEF size in the GDS. The kit has one
+set of extraction rules for ASAP7, so the three SPEF files are the same
+extraction under three names.
+
+Outline and notch
+-----------------
+
+The block is 268.272 um wide and 381.24 um high. The notch spans x 160.974 to
+268.272 um and y 209.79 to 381.24 um (107.298 by 171.45 um). It is outside the
+block: nothing of the block is drawn there, on any layer. The abstract's SIZE
+is the full rectangle, since LEF allows no other, but its obstructions on M1
+to M7 follow the L-shaped outline and leave the notch free. The kit's
+technology LEF defines no OVERLAP layer, so the outline cannot be given as
+one. A placer that reads only the SIZE will keep the notch free, so the SRAM
+stack must be placed there by hand.
+
+M8 and M9 are free over the whole block for the chip grid.
+
+Pins
+----
+
+All signal pins are on the west, east and south edges. Lane buses are packed,
+lane ``l`` in bits ``[l*W +: W]`` for a field of width ``W``, and each lane's
+pins stay together, lane 0 at the south.
+
+========================  =====  =======  ===========================================
+ports                     edge   layers   place
+========================  =====  =======  ===========================================
+``hdr_*``, lane 0         west   M4, M6   y 1.07 to 95.24 um
+``hdr_*``, lane 1         west   M4, M6   y 95.39 to 190.52 um
+``hdr_*``, lane 2         west   M4, M6   y 190.72 to 285.85 um
+``hdr_*``, lane 3         west   M4, M6   y 286.00 to 380.17 um
+``res_*``, lanes 0 to 3   east   M4, M6   y 172.52 to 208.72 um, below the notch
+``clk``                   east   M6       y 190.61 um, in the middle of the spine
+``cfg_in_*``,             south  M3       x 1.13 to 34.10 um
+``cfg_out_*``
+``rst_n``, ``scan_*``     south  M3       x 34.35 to 46.52 um
+========================  =====  =======  ===========================================
+
+``pin_order.csv`` gives the place and layer of each of the 2609 ports, in the
+order of this table.
+
+Port budgets
+------------
+
+Every input goes straight into a register at its pin and every output leaves
+from a register, so the budgets do not depend on the logic behind them. They
+count from the mean clock arrival at the block's registers. The SDC drives
+each input with a ``BUFx2_ASAP7_75t_R`` and loads each output with 4 fF.
+
+=====================  ==========================  ==========================
+ports                  functional mode (678 ps)    scan shift (10 ns)
+=====================  ==========================  ==========================
+``hdr_*``              input, 300 ps               input, 3000 ps
+``res_*``              output, 340 ps              output, 3000 ps
+``cfg_*``              input and output, 270 ps    input and output, 3000 ps
+``rst_n``, ``scan_*``  input and output, 270 ps    input and output, 3000 ps
+=====================  ==========================  ==========================
+
+An input budget is the latest arrival after the clock edge at the registers.
+An output budget is the time left to the receiver before the next edge. In
+functional mode ``scan_en`` must be low. The flattened SDC files name the
+register whose clock arrival was nearest the mean at SS as the reference pin,
+so that a flat chip timing run sees the same budgets.
+
+Clock latency
+-------------
+
+The chip clock tree should deliver ``clk`` to the pin so that the block's
+register arrival lines up with the parser's and the rewrite stage's registers.
+The latencies below run from the ``clk`` pin to the register clock pins,
+midway between early and late with the SDC's derates, on the r21 layout and
+its extracted parasitics. Each corner was read in a session of its own by
+``make handoff``, with an ideal edge at the pin. The SDC's ``BUFx2`` driver on
+``clk`` adds about 28 ps at SS (r21 reads a mean of 404.2 ps with it).
+
+======  =====================  =================================
+corner  mean, all registers    port registers (2801)
+======  =====================  =================================
+SS      376.5 ps               353.8 to 396.7 ps, mean 370.1 ps
+TT      290.4 ps               272.1 to 304.1 ps, mean 285.5 ps
+FF      242.2 ps               225.4 to 253.9 ps, mean 237.9 ps
+======  =====================  =================================
+
+The port registers are the first register behind each input and the last
+ahead of each output. The timing models carry the same clock tree delays in
+their arcs.
+
+Hold at the inputs
+------------------
+
+The block assumes that every input holds until the mean clock arrival at its
+registers (input delay ``-min 0`` from that arrival, with 8 ps of hold
+uncertainty). A parser register clocked at the block's mean arrival meets
+this with its own clock-to-output delay. The outputs are checked the same
+way (output delay ``-min 0``), so they change no earlier than the block's
+mean arrival. The timing models carry the hold checks of the port registers, so chip timing
+with them shows any miss.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's M7 straps, 0.544 um wide. There
+are 15 of each, in pairs with a pitch of 18.22 um. The first ``VDD`` strap
+starts at x 10.872 um and each ``VSS`` strap lies 1.544 um east of its
+``VDD`` strap. The nine pairs west of the notch run the full height, and the
+six pairs under the notch end at y 209.72 um.
+
+The chip grid on M8 is assumed to cross the M7 straps with one ``VDD`` strap
+every 20 um (at y = 10 + 20k um) and one ``VSS`` strap every 20 um (at
+y = 20 + 20k um). Each crossing with a strap of the same net is a feed point
+of the block's static IR drop analysis, 231 for each net. ``make
+power-sources`` writes these points from the power grid. With them, r21's
+sign-off read a static drop of 2.63% on ``VDD`` and 2.27% on ``VSS``, of the
+3% allowed from the feed points to the cells. That leaves 0.37% on ``VDD`` and
+0.73% on ``VSS`` for the chip grid above M7 and the bumps.
 
 Connections
 -----------
@@ -16,37 +161,41 @@ that follow the outer header cannot be parsed without it. The rewrite stage
 takes the results from the east edge with 340 ps of the cycle left to it. The
 result fields hold their last value while ``res_valid`` is low.
 
-The configuration master must be reset with ``rst_n``. The block drops a packet
-that a reset cuts, and a response cut by reset loses its ``last`` beat, so a
-master that kept running would resend data beats that the block decodes as new
-packets (they fail with a CHECK error). After reset the master may send its
-first beat in the cycle that ends at the third edge after ``rst_n`` is sampled
-high, which is also when the first header is accepted.
+The configuration channel is specified in the interface specification,
+section Configuration channel. The block holds no default configuration.
+After reset every locator block is disabled and the seed is zero, and the
+tables keep whatever they held, so software writes the group and member tables
+and the registers before traffic is enabled.
 
-The block holds no default configuration. After reset every locator block is
-disabled and the seed is zero, and the tables keep whatever they held, so
-software writes the group and member tables and the registers before traffic
-is enabled.
+Reset
+-----
 
-Clock, reset and test
----------------------
+``rst_n`` is synchronous, active low and registered at its pin. It must be
+held low for at least 8 cycles. After reset the master may send its first
+beat in the cycle that ends at the third edge after ``rst_n`` is sampled high,
+which is also when the first header is accepted.
 
-``clk`` enters on the east edge in the middle of the spine. The block's port
-budgets count from the mean clock arrival at its registers, so the chip clock
-tree should deliver ``clk`` to the pin with the latency that the block's timing
-view reports. ``rst_n`` is synchronous and registered at its pin. ``scan_en``
-must be low in functional mode. The scan chains are ``scan_in[23:0]`` to
-``scan_out[23:0]``, shifted at 100 MHz.
+The configuration master must be reset with ``rst_n``. The block drops a
+packet that a reset cuts, and a response cut by reset loses its ``last`` beat,
+so a master that kept running would resend data beats that the block decodes
+as new packets (they fail with a CHECK error).
 
-Hand-off views
---------------
+Scan
+----
 
-The hand-off views (GDS, LEF abstract, Liberty views for SS, TT and FF, the
-final netlist, SPEF and the SDC for both modes) come from the routed database,
-which the first full pass to GDS builds; none exists yet. The pin order that
-the parser and rewrite stage must follow is set by the pin placement stage
-(``flow/3_pins.tcl``): each lane's header pins together on the west edge, lane
-0 at the south, results likewise on the east edge below the notch. The abstract shows the notch as an obstruction on every
-layer. Signals use M1 to M7, the supply pins are the M7 straps, and the chip
-grid on M8 and M9 is expected to cross them with one VDD and one VSS strap
-every 20 um.
+The block has 24 scan chains of 917 to 924 flops each, from ``scan_in[23:0]``
+to ``scan_out[23:0]``. They shift at 100 MHz with ``scan_en`` high, which also
+opens the clock gates. The shift mode's constraints are in ``shift.sdc``.
+
+Figures from typical SRAM views
+-------------------------------
+
+The SRAM macros have only a typical timing view, which the SDC derates by 10%
+where the cells take 5%. So these figures are estimates:
+
+* the whole TT timing model, since its cells are at TT but its SRAM arcs are
+  the same typical view,
+* every arc of the SS and FF models whose path passes through an SRAM macro.
+
+The port budgets, the clock latencies above and the port registers' arcs do
+not pass through the SRAM macros.
