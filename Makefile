@@ -91,10 +91,12 @@ own-checks: $(FLOW_BUILD)/final.odb
 	  else echo "--- $$check: FAILED"; failed=1; fi; \
 	done; exit $$failed
 
-# From a clean checkout: the layout to GDS, the own checks and the whole sign-off run
+# From a clean checkout: the layout to GDS, the own checks, the hand-off views (which
+# sign-off holds the committed ones to) and the whole sign-off run
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff check-views check-views-wrong || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
