@@ -10,65 +10,116 @@ on an outline whose north-east corner is notched for a neighbouring block.
 
 <img src="doc/routed_layout.png" width="300" alt="Routed design: west band of lane logic, south and north macro blocks, spine between them, notch at the north-east">
 
-*The routed design of run r15 (picture made by `make readme-picture` from
+*The routed design of run r21 (picture made by `make readme-picture` from
 `scripts/layout_picture.tcl`). The west band holds the lanes, lane 0 at the
 south; the spine between the macro blocks holds the crossbar, bank group
 registers and configuration engine; the notch is dark.*
 
 ## Status
 
-The design has been taken to GDS and through whole runs of the sign-off
-command, and it is **not signed off**. The last complete whole run (run 2, on
-the layout of r13) ended SIGNOFF FAIL: its misses were IR drop, port register
-skew and slew, and every other failure was a stale row of `signoff/pending`
-for a check that now passes. Run 3, on r14, passed everything it reached but
-IR drop and slew before the machine's memory limit ended it; run 4, on the
-final layout r15, had not finished when this pass landed. The open items are
-listed in `signoff/pending` with their figures. The RTL is frozen (see below).
-Figures name the run that made them; runs are recorded in [runs/](runs/runs.rst).
+**Signed off.** The whole sign-off run on the final layout r21 (sign-off run 6:
+`signoff run signoff/maardu_ecmp.toml -j 8 --record`, 1 h 47 min, with the
+configuration of commit `e3bf748`) ended
+`SIGNOFF PASS maardu_ecmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and wrote [runs/signoff.csv](runs/signoff.csv). The hand-off views' `[[rebuilt]]`
+entries were added after that run and pass on their own (`--only rebuilt`, 3 of
+3). Every own script passes on r21. The run was made on the working build of
+r21, not by `make signoff` from a clean checkout; a fresh clone's CI run built
+the same layout (its final DEF is byte-identical). One project item stays open
+in `signoff/pending`: the flow still starts detailed routing from a global
+route with a few edges over capacity (see below). Figures name the run that
+made them; runs are recorded in [runs/](runs/runs.rst).
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | 678 ps, setup slack >= 0 | sign-off slack check: setup and hold pass in both modes at SS, TT and FF (36 of 36 items) | r14, sign-off run 3 |
-| setup and hold at the end of the flow | >= 0 | flow extraction at SS: setup +28.9 ps, hold +19.5 ps | r15 |
-| cells | about 80,000 planned, `LANES` = 4 | 78,820 after synthesis (22,675 flops, 76 clock gates, 40 macros); 117,254 after layout, mostly hold buffers | synthesis, r15 |
-| utilization of the free area | 62% | 62.3% (18,110 um2 on 29,057 um2), own check | r15 |
-| SLVT share | at most 28% | 6.8%, own check | r15 |
-| scan chains | at most 1,000 flops each | 24 chains of 940 to 945 flops; shift simulation through every chain passes | r15 |
-| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r15 |
-| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r15 |
-| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | sign-off run 2 |
-| routing | clean, M1 to M7 only | 0 router violations; sign-off routing, drc and lvs pass | r14, sign-off run 3 |
-| static IR drop | within 3% per rail | **missed**: 3.64% on VDD, 3.85% on VSS, at the west edge | r14, sign-off run 3 |
-| port register skew | 5% of the period (33.9 ps) | **missed**: 39.3 ps at SS, 223 of 2,864 port registers over | r13, sign-off run 2 |
-| slew | Liberty's limits | **missed** in r14: 33 scan enable pins over 320 ps (worst 411 ps); repaired in r15, not yet read by sign-off | r14, r15 |
-| power | no limit; workload at 678 ps | 284.6 mW, of which 188.2 mW in the macros (estimate: typical-only SRAM views) | r13, sign-off run 2 |
-| equivalence | final netlist equal to the RTL | proved (sign-off rtl and equiv checks; own eqcheck run in CI) | r15, sign-off run 3 |
+| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: setup and hold pass in both modes at SS, TT and FF (36 of 36 items); worst setup +19.1 ps (SS), worst hold +0.26 ps (FF) | r21, sign-off run 6 |
+| setup and hold at the end of the flow | >= 0 | flow extraction at SS: setup +16.2 ps, hold +6.1 ps | r21 |
+| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis (22,169 flops, 76 clock gates, 40 macros); 95,951 after layout, of which 8,604 hold buffers | synthesis, r21 |
+| utilization of the free area | 62% | 60.5% (15,910 um2 on 26,299 um2), own check | r21 |
+| outline | at most 105,300 um2 | 268.272 x 381.240 um, 102,276 um2 | r21 |
+| SLVT share | at most 28% | 7.7%, own check | r21 |
+| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops; shift simulation through every chain passes | r21 |
+| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r21 |
+| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r21 |
+| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | sign-off run 6 |
+| routing | clean, M1 to M7 only | 0 router violations; sign-off routing, drc (211 of 1,053 windows drawn) and lvs pass | r21, sign-off run 6 |
+| static IR drop | within 3% per rail | 2.63% on VDD (18.4 mV at (45.4, 237.9) um), 2.27% on VSS | r21, sign-off run 6 |
+| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 25.9 ps (SS), 21.0 ps (TT), 18.8 ps (FF) from the mean; 0 of 2,801 port registers over; clock pin slew 24.3 ps at TT (limit 60 ps) | r21, sign-off run 6 |
+| slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | r21, sign-off run 6 |
+| power | no limit; workload at 678 ps | 271.7 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | sign-off run 6 |
+| equivalence | final netlist equal to the RTL | proved: sign-off rtl and equiv checks pass; own eqcheck of the final netlist in CI | r21, sign-off run 6 |
 
-The project's own checks, each of which has a target that shows it
-failing on a bad input, all passed on the final layout of r15: scan shift
-through every chain, the reset run from unknown values, SLVT share and
-utilization, clock insertion with the SRAM clock window, the pipeline
-latencies, and the equivalence of the synthesized and final netlists with the
-RTL.
+The project's own checks, each of which has a target that shows it failing on
+a bad input, were run on the final layout of r21 with `make own-checks`:
+unit and lane runs, floorplan check on the routed layout and on a
+copy with a wire in the notch, scan shift through every chain, the reset run
+from unknown values, SLVT share and utilization, clock insertion with the SRAM
+clock window, the bank group table, the pipeline latencies, the equivalence of
+the synthesized netlist and its failing case, and the hold buffer count (20 of
+20, 28 minutes). The hand-off view check passes and fails on both bad copies.
+
+## Closure of the first full pass
+
+The first full pass (r15) left IR drop, port register skew and scan enable
+slews open, and carried 27,770 hold buffers (2,238 um2). Each class was traced
+to its cause (the records of r16 to r21 give the reports and trials):
+
+| class | r15 | r21 | cause and fix |
+|---|---|---|---|
+| hold buffers | 27,770 (2,238 um2): 12,350 on inputs, 7,814 on scan inputs, 7,337 between registers | 8,604 (635 um2): 4,829 on inputs, 381 on scan inputs, 3,323 between registers | input hold counts from the mean without credit for the shared clock path, and the inputs' gates hung late; chains stitched before the tree crossed leaves 9,767 times (1,517 in leaf order); hold was repaired at the tree on placement estimates and padded at ends that already met it. Gates tapped to the mean, chains in leaf order, hold repaired on routes where an end misses, with the kit's hold delay cells |
+| IR drop | 3.64% VDD, 3.85% VSS at the west edge | 2.63% VDD, 2.27% VSS | rails ran 9 um from the header pins' cells to the first strap; one more M5 pair 3 um in, and fewer hold buffers there |
+| slew | 4 scan enable pins at 441 ps | within limits | the enable tree was built on the first placement; it is now built on the timing-driven one |
+| port registers | within the window on r15, 39.3 ps on r13 | at most 25.9 ps at SS, 0 of 2,801 over | the inputs' gates are tapped to the mean arrival |
+| constant flops | 36 listed (50 found) | none | removed in the RTL (below) |
+| outline | 105,220 um2 at 26% growth | 102,276 um2 at 15% growth | the floorplan script sizes the band for the measured growth |
+
+Still open, each with its attempts in the records:
+
+- **Global route overflow.** The last global route leaves 15 to 26 gcell edges
+  up to 2 to 4 tracks over (19 in r21); the flow starts detailed routing with up
+  to 100 such edges, which the detailed router cleared in every run from r11 to
+  r21. The cause is read in r16's record: read multiplexer cells that
+  legalization puts into the band at the heights of the gaps between stacked
+  macros draw SRAM read data through those gaps. Lower layer adjustments (40 to
+  19 edges), closed gaps, more rounds and larger channel islands (22) did not
+  remove it.
+- **Crossbar placement.** Held by a region below the notch's corner, the
+  crossbar shortened the farthest bank group's wires by 60 um and improved every
+  group's slack at global route, but the spine there overflowed (142 and 200
+  edges for regions of 26 x 18 and 44 x 30 um), so it is left where placement
+  puts it, at the spine's east end (see Floorplan).
+- The tool's hold repair pads ends that already meet hold unless told not to,
+  and OpenROAD's repair found 86 buffers enough where it put 470 with that
+  option (r16's record); the flow keeps the tool, with the option.
+- The far-tier clock buffer of the group table's channel was moved into the
+  band by legalization in r21 (the group table's SRAM clocks still pass the
+  own clock window check).
+- Hold passes with little to spare: sign-off reads +0.26 ps at FF and
+  +1.6 ps at SS, where the flow repaired to 5 ps at FF on its own extraction.
+- Known from before: the bank group and the group copy repeat their pending
+  write logic instead of sharing a module.
 
 ## RTL freeze
 
-The RTL is frozen at commit `a97ba11`. The first full pass to GDS called for
-no RTL change: setup and hold pass at every corner and mode, and every
-layout change was in the floorplan, clock tree, power grid or flow. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit `a97ba11` and changed once since, at commit
+`de4e8e9`, for a design review finding: 50 flops held constants (the review had
+listed 36), and every cell must serve the function. The bench, mutants,
+coverage and both equivalence proofs were run again on it. With the zeros
+visible, synthesis also dropped 456 flops that only fed logic behind them, and
+bytes 4 and 5 of each lane's 48 header bytes, in no field of the key, have no
+load; sign-off lists those 64 pins as allowed unread inputs.
 
-The outline measured at freeze (run r15, from `flow/1_floorplan.tcl`):
+The outline at the end of the flow (run r21, from `flow/1_floorplan.tcl`; the
+specification's ceiling is 105,300 um2):
 
 | figure | value |
 |---|---|
-| bounding box | 275.994 x 381.240 um, 105,220 um2 |
-| notch (north-east) | 110.376 x 171.450 um from (165.618, 209.790), 40.0% x 45.0% |
-| west band | 54.270 um |
+| bounding box | 268.272 x 381.240 um, 102,276 um2 |
+| notch (north-east) | 107.298 x 171.450 um from (160.974, 209.790), 40.0% x 45.0% |
+| west band | 47.628 um |
 | spine | y 171.440 to 209.790 um, 38.350 um high |
-| free area (rows, after macros, halos, channels and the notch) | 29,057 um2 |
-| utilization of the free area | 62.1% planned; 62.3% (r15, own check-cells) at the end of the flow |
+| free area (rows, after macros, halos, channels and the notch) | 26,299 um2 |
+| utilization of the free area | 62.1% planned; 60.5% (r21, own check-cells) at the end of the flow |
 
 ## Building and testing
 
@@ -81,17 +132,18 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
     make own-checks  # the project's own checks on the final layout and netlist
     make signoff     # layout, own checks and the whole sign-off run
 
-`make test` runs unit tests, the sign-off function checks (lock, design,
-bench, mutants, coverage), the lane variants, synthesis, placement with the
-floorplan check, the sign-off early checks, the flow through detailed routing
-to GDS, the sign-off checks of the routed design (macros, grid, routing, antenna,
-slack; constraints are judged by the early checks on the placed design) and every own check with its bad-input case, and
-ends with a line `N passed, N failed`. A miss that `signoff/pending` does not
-list fails it. The flow alone takes about 15 minutes on 8 threads, the
-routed sign-off checks and the own checks about another hour, so `make test`
-runs well over the aim of 30 minutes; this pass ran each of its steps on its own (see the run records) but not the
-whole of `make test` from a clean clone. Build products go to `build/`; a stage reruns only when the
-content of its inputs changes.
+`make test` runs what the specification's CI lists: the sign-off function
+checks (lock, design, bench, mutants, coverage), synthesis, placement with the
+floorplan check and its failing case, the sign-off early checks on the placed
+design, the flow through detailed routing and the routed repairs to GDS, the
+sign-off checks of the routed design (macros, grid, routing, slack; a miss
+that `signoff/pending` does not list fails), and the equivalence proof of the
+final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a fresh clone with an empty HOME, at commit `e3bf748`, took
+2,145 s (36 minutes; 9 passed, 0 failed), beside a whole sign-off run on the
+same machine. The unit
+and lane runs and every other own check run in `make own-checks`, which
+`make signoff` runs too. Build products go to `build/`; a stage reruns only
+when the content of its inputs changes.
 
 ## Flow
 
@@ -123,23 +175,40 @@ channel mouths and the configuration engine, and every north channel lines up
 with a south one, so all open onto it.
 
 Each bank group's distance from the crossbar and its worst setup slack at SS,
-from `make bank-group-table` on the final layout of r15:
+from `make bank-group-table` on the final layout of r21 (extracted parasitics):
 
 | bank group | farthest pin from the crossbar | distance (um) | worst setup slack (ps) |
 |---|---|---|---|
-| BG0 | g_macro[2]/addr_in[0] | 276.7 | 28.8 |
-| BG1 | g_macro[2]/addr_in[0] | 203.9 | 59.3 |
-| BG2 | g_macro[7]/addr_in[0] | 138.1 | 87.9 |
-| BG3 | g_macro[2]/addr_in[0] | 232.7 | 59.2 |
+| BG0 | g_macro[2]/addr_in[0] | 285.6 | 70.1 |
+| BG1 | g_macro[2]/addr_in[0] | 212.7 | 70.5 |
+| BG2 | g_macro[2]/addr_in[0] | 139.8 | 62.3 |
+| BG3 | g_macro[2]/addr_in[0] | 242.0 | 41.6 |
 
-The crossbar's cells settled at the spine's east end, near the result pins,
-not below the notch's corner as the plan drew it; the distances count from
-their centroid.
+The crossbar's cells settle at the spine's east end (centroid at (236.4, 194.0)
+um), near the result pins, not below the notch's corner as the plan drew it;
+the distances count from their centroid. Held below the corner by a region,
+the crossbar brought the farthest group from 274 to 213 um and every group's
+slack up at global route (r16's record: BG1 from -140 to -64 ps, BG3 from -22
+to 0 ps on placement estimates), but the spine at the corner then overflowed
+global routing by 142 edges (26 x 18 um region) and 200 edges (44 x 30 um),
+against 24 without it. Routing decided it: on the routed layout every group
+has at least 41.6 ps of setup slack without the region.
 
-The congestion map of the global route (run r15) is
+The congestion map of the global route (run r21) is
 [doc/global_route_congestion.png](doc/global_route_congestion.png): the few
-gcell edges left over capacity lie at the group table's band-facing pins and
-in the spine east of the north block. The channel mouths are clear.
+gcell edges left over capacity lie where the west band meets the macro columns
+at the heights of the gaps between stacked macros.
+
+## Hand-off
+
+`make handoff` writes the hand-off views from the final routed layout into
+`build/handoff/`: GDS, netlist (also with supply pins), abstract LEF with the
+notch left free, timing models at SS, TT and FF (one session each), SPEF, the
+SDC of both modes and the pin order. The pin order and the SDC files are
+committed under `handoff/` and sign-off holds them to the ones just built;
+`make check-views` checks that the views agree on ports and pin places, and
+`make check-views-wrong` shows it failing on a moved and a renamed pin. The
+integrator's notes are [doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
 
@@ -152,5 +221,6 @@ in the spine east of the north block. The channel mouths are clear.
 | `scripts/` | own checks, pictures, IR feed points |
 | `tools/` | tool make includes and scripts: synthesis, place-and-route hooks, GDS, equivalence, simulation |
 | `signoff/` | sign-off configuration, locked limits, IR feed points, open items |
+| `handoff/` | generated pin order and SDC files of the hand-off, committed for the integrator |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | run table and a record of each run that decided something |
