@@ -63,7 +63,7 @@ the chain reordering: where repair had placed inverter pairs between a chain's
 last flop and its scan_out buffer, the reordering moved the first inverter's
 input to the new last flop, and that inverter also drove functional loads. In
 r20 scan_out gets a buffer of its own for the new end, and the old repeaters
-are only cut off the port. r20 and r21 prove equal to the RTL (eqcheck), and
+are only cut off the port. r20 and r21 prove equal to the RTL (own equivalence proof), and
 the shift simulation passes through every chain of r20 (24 chains of 917 to
 924 flops).
 

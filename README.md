@@ -47,7 +47,7 @@ made them; runs are recorded in [runs/](runs/runs.rst).
 | port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 25.9 ps (SS), 21.0 ps (TT), 18.8 ps (FF) from the mean; 0 of 2,801 port registers over; clock pin slew 24.3 ps at TT (limit 60 ps) | r21, sign-off run 6 |
 | slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | r21, sign-off run 6 |
 | power | no limit; workload at 678 ps | 271.7 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | sign-off run 6 |
-| equivalence | final netlist equal to the RTL | proved: sign-off rtl and equiv checks pass; own eqcheck of the final netlist in CI | r21, sign-off run 6 |
+| equivalence | final netlist equal to the RTL | proved: sign-off rtl and equiv checks pass; own equivalence proof of the final netlist in CI | r21, sign-off run 6 |
 
 The project's own checks, each of which has a target that shows it failing on
 a bad input, were run on the final layout of r21 with `make own-checks`:
