@@ -49,8 +49,9 @@ made them; runs are recorded in [runs/](runs/runs.rst).
 | power | no limit; workload at 678 ps | 271.7 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | sign-off run 6 |
 | equivalence | final netlist equal to the RTL | proved: sign-off rtl and equiv checks pass; own equivalence proof of the final netlist in CI | r21, sign-off run 6 |
 
-The project's own checks, each of which has a target that shows it failing on
-a bad input, were run on the final layout of r21 with `make own-checks`:
+The project's own checks were run on the final layout of r21 with
+`make own-checks`, each check together with its target that shows it failing
+on a bad input:
 unit and lane runs, floorplan check on the routed layout and on a
 copy with a wire in the notch, scan shift through every chain, the reset run
 from unknown values, SLVT share and utilization, clock insertion with the SRAM
