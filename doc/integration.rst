@@ -73,15 +73,22 @@ ports                     edge   layers   place
 ``rst_n``, ``scan_*``     south  M3       x 34.35 to 46.52 um
 ========================  =====  =======  ===========================================
 
-``pin_order.csv`` gives the place and layer of each of the 2609 ports, in the
-order of this table.
+``pin_order.csv`` gives the place and layer of each of the 2609 ports: the
+header lanes, the results, configuration and test, and ``clk`` last.
+Bytes 4 and 5 of each lane's 48 header bytes (``hdr_bytes`` bits [351:336] of
+each lane, 64 pins) lie in no field of the key and have no load.
 
 Port budgets
 ------------
 
-Every input goes straight into a register at its pin and every output leaves
-from a register, so the budgets do not depend on the logic behind them. They
-count from the mean clock arrival at the block's registers. The SDC drives
+Every output leaves from a register at its pin. The header data inputs go
+straight into registers at their pins; ``hdr_valid`` also enables its lane's
+input clock gate, and the configuration inputs pass one or two gates before
+their registers. The budgets count from the mean clock arrival at the block's
+registers, so the SDC and the timing models must be read with a propagated
+clock: the committed SDC files set it only when ``::clock_tree_built`` is 1,
+and with an ideal clock the models' clock-to-output and hold figures come out
+about 400 ps early. The SDC drives
 each input with a ``BUFx2_ASAP7_75t_R`` and loads each output with 4 fF.
 
 =====================  ==========================  ==========================
@@ -147,9 +154,12 @@ every 20 um (at y = 10 + 20k um) and one ``VSS`` strap every 20 um (at
 y = 20 + 20k um). Each crossing with a strap of the same net is a feed point
 of the block's static IR drop analysis, 231 for each net. ``make
 power-sources`` writes these points from the power grid. With them, r21's
-sign-off read a static drop of 2.63% on ``VDD`` and 2.27% on ``VSS``, of the
-3% allowed from the feed points to the cells. That leaves 0.37% on ``VDD`` and
-0.73% on ``VSS`` for the chip grid above M7 and the bumps.
+sign-off read a static drop of 18.4 mV (2.63% of the TT supply of 0.70 V) on
+``VDD`` and 15.9 mV (2.27%) on ``VSS``, from the feed points to the cells, on
+the workload's power of 271.7 mW at TT. The specification allows 3% to the
+block alone; in the chip's hierarchy the chip grid's own drop adds to it, so
+the block's share must be agreed with the chip's budget. Against the SS supply
+of 0.63 V the same 18.4 mV is 2.92%.
 
 Connections
 -----------

@@ -9,7 +9,8 @@ and placement estimates, on global routes, or extracted after detailed
 routing, as the column says; hold is at the slow corner in the flow, and the
 sign-off runs add the fast one. Overflow is of the last global route, DRC the
 detailed router's count. Area is the standard-cell area; utilization is of
-the free area. Each run's record is the file of its name.
+the free area. Each run's record is the file of its name; r16's record also
+holds the trials behind it, and r17 to r21 share ``r17-hold-missed-only.rst``.
 
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 run  stage      change                  WNS (ps)      TNS (ns)  hold     overflow    DRC      area (um2)      cells, flops

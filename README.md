@@ -34,7 +34,7 @@ made them; runs are recorded in [runs/](runs/runs.rst).
 |---|---|---|---|
 | clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: setup and hold pass in both modes at SS, TT and FF (36 of 36 items); worst setup +19.1 ps (SS), worst hold +0.26 ps (FF) | r21, sign-off run 6 |
 | setup and hold at the end of the flow | >= 0 | flow extraction at SS: setup +16.2 ps, hold +6.1 ps | r21 |
-| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis (22,169 flops, 76 clock gates, 40 macros); 95,951 after layout, of which 8,604 hold buffers | synthesis, r21 |
+| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis, sign-off's count (22,169 flops, 76 clock gates), and 40 macros; 95,951 standard cells after layout without taps and fillers, of which 8,604 hold buffers | synthesis, r21 |
 | utilization of the free area | 62% | 60.5% (15,910 um2 on 26,299 um2), own check | r21 |
 | outline | at most 105,300 um2 | 268.272 x 381.240 um, 102,276 um2 | r21 |
 | SLVT share | at most 28% | 7.7%, own check | r21 |
@@ -42,8 +42,8 @@ made them; runs are recorded in [runs/](runs/runs.rst).
 | header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r21 |
 | member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r21 |
 | throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | sign-off run 6 |
-| routing | clean, M1 to M7 only | 0 router violations; sign-off routing, drc (211 of 1,053 windows drawn) and lvs pass | r21, sign-off run 6 |
-| static IR drop | within 3% per rail | 2.63% on VDD (18.4 mV at (45.4, 237.9) um), 2.27% on VSS | r21, sign-off run 6 |
+| routing | clean, M1 to M7 only | 0 router violations counted (the router's log names one M2 end-of-line keep-out marker that it does not count); sign-off routing, drc (the deck on 211 of the die's 1,053 windows, drawn at random) and lvs pass | r21, sign-off run 6 |
+| static IR drop | within 3% per rail | 2.63% on VDD (18.4 mV of 0.70 V at TT, at (45.4, 237.9) um), 2.27% on VSS; 18.4 mV is 2.92% of the SS supply | r21, sign-off run 6 |
 | port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 25.9 ps (SS), 21.0 ps (TT), 18.8 ps (FF) from the mean; 0 of 2,801 port registers over; clock pin slew 24.3 ps at TT (limit 60 ps) | r21, sign-off run 6 |
 | slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | r21, sign-off run 6 |
 | power | no limit; workload at 678 ps | 271.7 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | sign-off run 6 |
@@ -67,7 +67,7 @@ to its cause (the records of r16 to r21 give the reports and trials):
 
 | class | r15 | r21 | cause and fix |
 |---|---|---|---|
-| hold buffers | 27,770 (2,238 um2): 12,350 on inputs, 7,814 on scan inputs, 7,337 between registers | 8,604 (635 um2): 4,829 on inputs, 381 on scan inputs, 3,323 between registers | input hold counts from the mean without credit for the shared clock path, and the inputs' gates hung late; chains stitched before the tree crossed leaves 9,767 times (1,517 in leaf order); hold was repaired at the tree on placement estimates and padded at ends that already met it. Gates tapped to the mean, chains in leaf order, hold repaired on routes where an end misses, with the kit's hold delay cells |
+| hold buffers | 27,770 (2,238 um2): 12,350 on inputs, 7,814 on scan inputs, 7,337 between registers, 269 into SRAMs and mixed | 8,604 (635 um2): 4,829 on inputs, 381 on scan inputs, 3,323 between registers, 71 into SRAMs | input hold counts from the mean without credit for the shared clock path, and the inputs' gates hung late; chains stitched before the tree crossed leaves 9,767 times (1,517 in leaf order); hold was repaired at the tree on placement estimates and padded at ends that already met it. Gates tapped to the mean, chains in leaf order, hold repaired on routes where an end misses, with the kit's hold delay cells |
 | IR drop | 3.64% VDD, 3.85% VSS at the west edge | 2.63% VDD, 2.27% VSS | rails ran 9 um from the header pins' cells to the first strap; one more M5 pair 3 um in, and fewer hold buffers there |
 | slew | 4 scan enable pins at 441 ps | within limits | the enable tree was built on the first placement; it is now built on the timing-driven one |
 | port registers | within the window on r15, 39.3 ps on r13 | at most 25.9 ps at SS, 0 of 2,801 over | the inputs' gates are tapped to the mean arrival |
