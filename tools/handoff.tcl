@@ -2,8 +2,15 @@
 source flow/settings.tcl
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
 set handoff_sdc $::env(HANDOFF_SDC)
+if {$mode ni {func shift}} {
+  puts stderr "handoff: no mode $mode"
+  exit 1
+}
+# The functional session names its files by corner alone, the shift session adds its mode.
+set label [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 
 foreach path [list $build_dir/final.odb $build_dir/final.spef $handoff_sdc] {
   if {![file readable $path]} {
@@ -15,10 +22,11 @@ file mkdir $handoff_dir
 read_db $build_dir/final.odb
 set_thread_count 4
 
-# Physical views at the SS session only
-if {$corner eq "ss"} {
+# Physical views at the functional SS session only. The netlist with supply pins keeps
+# every instance of the GDS, taps and fillers too, so that an LVS of the GDS finds them.
+if {$corner eq "ss" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.raw.lef
-  write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $handoff_dir/${design}_pg.v
+  write_verilog -include_pwr_gnd $handoff_dir/${design}_pg.v
 }
 
 # Cell views of the corner
@@ -50,9 +58,19 @@ set ::clock_tree_built 1
 read_sdc $handoff_sdc
 set_propagated_clock [all_clocks]
 
+# Clock arrival at every sink, for the reference register that is nearest the mean at every corner
+set arrivals [open $handoff_dir/clock_arrivals_$label.txt w]
+dict for {scene sinks} [::clock_arrival::sinks clk] {
+  dict for {pin time} $sinks {
+    puts $arrivals "[get_full_name $pin] [format %.3f $time]"
+  }
+}
+close $arrivals
+
 # Clock arrival at the registers
-set latency [open $handoff_dir/clock_latency_$corner.txt w]
+set latency [open $handoff_dir/clock_latency_$label.txt w]
 puts $latency "corner $corner"
+puts $latency "mode $mode"
 puts $latency "mean_arrival_ps [format %.1f [mean_clock_arrival clk]]"
 set outside [at_mean_arrival clk]
 set reference [lsearch -exact $outside -reference_pin]
@@ -90,4 +108,4 @@ puts $latency "port_register_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$por
 puts $latency "port_register_max_ps [format %.1f [lindex $port_latencies end]]"
 close $latency
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.raw.lib
+write_timing_model -library_name ${design}_$label -cell_name $design $handoff_dir/${design}_$label.raw.lib
