@@ -15,9 +15,11 @@ include scripts/handoff.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
+# Cores of a whole sign-off run, pinned so that runs repeat
+SIGNOFF_JOBS   ?= 8
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
-.PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff
+.PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff release
 
 help:
 	@echo "make synth            synthesis of the full design"
@@ -33,6 +35,7 @@ help:
 	@echo "make handoff          hand-off views of the final layout in build/handoff"
 	@echo "make check-views      the hand-off views agree on ports and pins"
 	@echo "make signoff          the layout, the own checks and the whole sign-off run"
+	@echo "make release          the release run on the built layout, into build/signoff-release"
 	@echo "make test             everything that CI runs"
 
 # Unit testbenches
@@ -97,8 +100,14 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-views check-views-wrong || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
+
+# The release bars on what make signoff built; an open item fails. It reads the layout and
+# the hand-off views and never rebuilds them.
+release:
+	@[ -r $(FLOW_BUILD)/final.gds ] && [ -r build/handoff/func.sdc ] || { echo "release: make signoff builds the layout and the views first"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff-release
 
 # What CI runs, each step judged on its own, with one closing count: the RTL checks, the
 # early checks and the floorplan check on the placed design, the flow through detailed

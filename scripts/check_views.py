@@ -97,18 +97,55 @@ def read_liberty(path, cell):
     return bits, widths
 
 
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def read_liberty_area(path, cell):
+    text = path.read_text()
+    match = re.search(rf'cell\s*\(\s*"?{re.escape(cell)}"?\s*\)\s*\{{\s*area\s*:\s*([-\d.]+)\s*;', text)
+    return float(match.group(1)) if match else None
+
+
+def read_gds_outline(path, layer):
+    """The top cell's shapes on the outline layer, each as a list of points in um."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(path))
+    number, datatype = (int(value) for value in layer.split("/"))
+    index = layout.find_layer(number, datatype)
+    if index is None or len(layout.top_cells()) != 1:
+        return None
+    outlines = []
+    for shape in layout.top_cell().shapes(index).each():
+        polygon = shape.polygon
+        outlines.append([(point.x * layout.dbu, point.y * layout.dbu) for point in polygon.each_point_hull()])
+    return outlines
+
+
 def read_lef(path, macro):
     pins = {}
     size = None
     pin = None
     layer = None
     inside = False
+    obstruction = None
+    outlines = {}
     for line in path.read_text().splitlines():
         words = line.split()
         if words[:2] == ["MACRO", macro]:
             inside = True
         elif not inside:
             continue
+        elif words[:1] == ["OBS"]:
+            obstruction = True
+        elif obstruction and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif obstruction and words[:1] == ["POLYGON"]:
+            values = [float(value) for value in words[1:] if value != ";"]
+            outlines.setdefault(layer, []).append(list(zip(values[0::2], values[1::2])))
+        elif obstruction and words == ["END"]:
+            obstruction = None
         elif words[:1] == ["SIZE"]:
             size = (float(words[1]), float(words[3]))
         elif words[:1] == ["PIN"]:
@@ -126,7 +163,7 @@ def read_lef(path, macro):
             pin = None
         elif words[:2] == ["END", macro]:
             break
-    return size, pins
+    return size, pins, outlines
 
 
 def edge_of(shape, size):
@@ -151,6 +188,9 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--liberty", type=pathlib.Path, action="append", required=True)
     parser.add_argument("--pin-order", type=pathlib.Path, required=True)
+    parser.add_argument("--gds", type=pathlib.Path, help="the hand-off GDS, whose outline layer must be the LEF's outline")
+    parser.add_argument("--outline-layer", default="235/0")
+    parser.add_argument("--clock-pin", default="clk")
     arguments = parser.parse_args()
 
     failures = []
@@ -159,7 +199,8 @@ def main():
         failures.append(text)
         print(f"FAIL  {text}")
 
-    for path in [arguments.lef, arguments.netlist, arguments.pin_order, *arguments.liberty]:
+    for path in [arguments.lef, arguments.netlist, arguments.pin_order, *arguments.liberty,
+                 *([arguments.gds] if arguments.gds else [])]:
         if not path.is_file():
             print(f"check_views: cannot read {path}")
             sys.exit(1)
@@ -184,10 +225,35 @@ def main():
     netlist_widths = {base: width for base, (_, width) in buses(netlist).items()}
 
     # Abstract
-    size, lef_pins = read_lef(arguments.lef, arguments.design)
+    size, lef_pins, lef_outlines = read_lef(arguments.lef, arguments.design)
     if size is None or not lef_pins:
         print(f"check_views: no macro {arguments.design} in {arguments.lef}")
         sys.exit(1)
+    if arguments.clock_pin not in lef_pins:
+        fail(f"LEF: no clock pin {arguments.clock_pin}")
+    elif lef_pins[arguments.clock_pin]["use"] != "CLOCK":
+        fail(f"LEF: clock pin {arguments.clock_pin} is USE {lef_pins[arguments.clock_pin]['use']}, not CLOCK")
+
+    # The outline: one L-shaped obstruction on every layer, the same in the GDS, its area in every model
+    shapes = {tuple(map(tuple, polygon)) for polygons in lef_outlines.values() for polygon in polygons}
+    if len(shapes) != 1 or any(len(polygons) != 1 for polygons in lef_outlines.values()):
+        print(f"check_views: the LEF's obstructions are not one polygon on each layer ({len(shapes)} shapes)")
+        sys.exit(1)
+    outline = list(shapes.pop())
+    outline_area = polygon_area(outline)
+    print(f"LEF: outline of {len(outline)} corners on {len(lef_outlines)} layers, {outline_area:.3f} um2")
+    if arguments.gds:
+        gds_outlines = read_gds_outline(arguments.gds, arguments.outline_layer)
+        if gds_outlines is None:
+            print(f"check_views: no layer {arguments.outline_layer} or no single top cell in {arguments.gds}")
+            sys.exit(1)
+        if len(gds_outlines) != 1:
+            fail(f"GDS: {len(gds_outlines)} shapes on the outline layer {arguments.outline_layer}, not one")
+        elif {(round(x, 3), round(y, 3)) for x, y in gds_outlines[0]} != {(round(x, 3), round(y, 3)) for x, y in outline}:
+            fail(f"GDS: the outline layer {arguments.outline_layer} has corners {gds_outlines[0]}, "
+                 f"the LEF's outline {outline}")
+        else:
+            print(f"GDS: outline layer {arguments.outline_layer} is the LEF's outline")
     views["LEF"] = {name: pin["direction"] for name, pin in lef_pins.items()
                     if pin["use"] not in ("POWER", "GROUND")}
     supplies = sorted(name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND"))
@@ -201,6 +267,11 @@ def main():
             print(f"check_views: no cell {arguments.design} in {path}")
             sys.exit(1)
         views[f"Liberty {path.name}"] = bits
+        area = read_liberty_area(path, arguments.design)
+        if area is None:
+            fail(f"{path.name}: no area of cell {arguments.design}")
+        elif abs(area - outline_area) > 0.01:
+            fail(f"{path.name}: area {area:.3f} um2, the LEF's outline {outline_area:.3f} um2")
         for base, width in widths.items():
             if netlist_widths.get(base) != width:
                 fail(f"{path.name}: bus {base} is {width} bits wide, the netlist's {netlist_widths.get(base)}")

@@ -7,6 +7,23 @@ import re
 import sys
 
 NOMINAL = re.compile(r"^\s*nom_(voltage|temperature)\s*:\s*([-\d.]+)\s*;")
+AREA = re.compile(r"^(\s*)area\s*:\s*[-\d.]+\s*;\s*$")
+OUTLINE_VALUE = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
+
+
+def outline_area(path):
+    """The area of the L-shaped outline: the die less the north-east notch."""
+    values = {}
+    for line in path.read_text().splitlines():
+        match = OUTLINE_VALUE.match(line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    try:
+        width, height = float(values["die_width"]), float(values["die_height"])
+        notch_left, notch_bottom = float(values["notch_left"]), float(values["spine_top"])
+    except KeyError as missing:
+        sys.exit(f"label_liberty: {path} gives no {missing}")
+    return width * height - (width - notch_left) * (height - notch_bottom)
 
 
 def main():
@@ -15,9 +32,14 @@ def main():
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--outline", type=pathlib.Path, required=True,
+                        help="the floorplan's outline file, whose L-shaped area becomes the cell's area")
+    parser.add_argument("--cell", default="maardu_ecmp")
     arguments = parser.parse_args()
-    if not arguments.model.is_file():
-        sys.exit(f"label_liberty: cannot read {arguments.model}")
+    for path in (arguments.model, arguments.outline):
+        if not path.is_file():
+            sys.exit(f"label_liberty: cannot read {path}")
+    area = outline_area(arguments.outline)
 
     lines = arguments.model.read_text().splitlines()
     nominal = {}
@@ -29,10 +51,21 @@ def main():
         sys.exit(f"label_liberty: {arguments.model} gives no nominal voltage or temperature")
 
     summary = (f"maardu_ecmp at {arguments.corner} ({nominal['voltage']} V, {nominal['temperature']} C), "
-               "from the final routed layout and its extracted parasitics. " + " ".join(arguments.note))
+               "from the final routed layout and its extracted parasitics. "
+               f"The cell's area, {area:.3f} um2, is that of the L-shaped outline, the notch left out. "
+               + " ".join(arguments.note))
     out = []
     labelled = False
+    in_cell = False
+    area_set = False
     for line in lines:
+        if re.match(rf'^\s*cell\s*\(\s*"?{re.escape(arguments.cell)}"?\s*\)', line):
+            in_cell = True
+        match = AREA.match(line)
+        if in_cell and not area_set and match:
+            out.append(f"{match.group(1)}area : {area:.3f};")
+            area_set = True
+            continue
         if not labelled and re.match(r"^\s*comment\s*:", line):
             out.append(f'  comment : "{summary.strip()}";')
             labelled = True
@@ -42,6 +75,8 @@ def main():
             out.insert(len(out) - 1, f"/* {summary.strip()} */")
     if not labelled:
         sys.exit(f"label_liberty: no comment attribute in {arguments.model}")
+    if not area_set:
+        sys.exit(f"label_liberty: no area of cell {arguments.cell} in {arguments.model}")
     arguments.output.write_text("\n".join(out) + "\n")
 
 

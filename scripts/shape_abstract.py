@@ -34,6 +34,7 @@ def main():
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--supply-layer", default="M7")
     parser.add_argument("--obstruction-layers", default="M1 M2 M3 M4 M5 M6 M7")
+    parser.add_argument("--clock-pin", default="clk", help="the pin that is given USE CLOCK")
     arguments = parser.parse_args()
     for path in (arguments.abstract, arguments.outline):
         if not path.is_file():
@@ -51,6 +52,7 @@ def main():
     layer = None
     in_obstruction = False
     dropped = []
+    clock_marked = False
     for line in lines:
         words = line.split()
         if line.startswith("MACRO "):
@@ -61,6 +63,9 @@ def main():
             pin, use, layer = words[1], None, None
         elif words[:1] == ["USE"] and pin:
             use = words[1]
+            if pin == arguments.clock_pin:
+                line = line[:len(line) - len(line.lstrip())] + "USE CLOCK ;"
+                clock_marked = True
         elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
             pin = None
         elif words[:1] == ["OBS"]:
@@ -101,6 +106,8 @@ def main():
             continue
         cleaned.append(line)
 
+    if not clock_marked:
+        sys.exit(f"shape_abstract: no USE line of the clock pin {arguments.clock_pin} in {arguments.abstract}")
     if dropped:
         sys.exit(f"shape_abstract: {len(dropped)} pin shapes lie in the notch, such as on {dropped[0]}")
     arguments.output.parent.mkdir(parents=True, exist_ok=True)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the LEF abstract with one pin moved to another edge, or renamed."""
+"""Copies the LEF abstract with one pin moved to another edge, renamed, or given another USE."""
 
 import argparse
 import pathlib
@@ -15,6 +15,7 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--to-east", action="store_true", help="move the pin to the east edge at the same height")
     group.add_argument("--rename", metavar="NAME")
+    group.add_argument("--use", metavar="USE", help="give the pin this USE, such as SIGNAL")
     arguments = parser.parse_args()
     if not arguments.abstract.is_file():
         sys.exit(f"views_moved_pin: cannot read {arguments.abstract}")
@@ -34,6 +35,10 @@ def main():
             inside = False
             if arguments.rename:
                 lines[number] = line.replace(arguments.port, arguments.rename)
+        elif inside and arguments.use and words[:1] == ["USE"]:
+            indent = re.match(r"^\s*", line).group(0)
+            lines[number] = f"{indent}USE {arguments.use} ;"
+            changed += 1
         elif inside and arguments.to_east and words[:1] == ["RECT"]:
             left, bottom, right, top = (float(value) for value in words[1:5])
             depth = right - left
