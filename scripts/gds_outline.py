@@ -80,6 +80,25 @@ def main():
             sys.exit(f"gds_outline: layer {info} draws {found.area() * layout.dbu ** 2:.4f} um2 in the notch, "
                      f"from ({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f})")
 
+    # Shapes past the outer edges: how far each layer reaches, for the integration notes
+    margin = width + height
+    frame = [db.Box(point(-margin, -margin), point(width + margin, 0)),
+             db.Box(point(-margin, height), point(notch_left, height + margin)),
+             db.Box(point(-margin, 0), point(0, height)),
+             db.Box(point(width, 0), point(width + margin, notch_bottom))]
+    for index in layout.layer_indexes():
+        if index == layer:
+            continue
+        beyond = db.Region()
+        for box in frame:
+            beyond += db.Region(top.begin_shapes_rec_overlapping(index, box)) & db.Region(box)
+        beyond.merge()
+        if beyond.count():
+            reach = max(min(polygon.bbox().width(), polygon.bbox().height()) for polygon in beyond.each())
+            extent = beyond.bbox()
+            print(f"gds_outline: layer {layout.get_info(index)} reaches {reach * layout.dbu:.3f} um past the outline "
+                  f"with {beyond.count()} shapes, within x {extent.left * layout.dbu:.3f} to {extent.right * layout.dbu:.3f} um")
+
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(arguments.output))
 
