@@ -13,25 +13,36 @@ Views
 ``make handoff`` writes every view from the final routed database into
 ``build/handoff/``. It reads the layout and never rebuilds it.
 
-=================================  ========================================================
-file                               contents
-=================================  ========================================================
-``maardu_ecmp.gds``                the merged layout
-``maardu_ecmp.v``                  the final netlist, without tap and filler cells
-``maardu_ecmp_pg.v``               the same netlist with ``VDD`` and ``VSS`` ports and
-                                   the cells' supply connections, for LVS
-``maardu_ecmp.lef``                the abstract
-``maardu_ecmp_{ss,tt,ff}.lib``     timing models, each written in a session of its corner
-``maardu_ecmp_{ss,tt,ff}.spef``    parasitics
-``func.sdc``, ``shift.sdc``        the constraints of both modes, each in one file
-``pin_order.csv``                  every signal port with its side, layer, place and lane
-=================================  ========================================================
+=======================================  ========================================================
+file                                     contents
+=======================================  ========================================================
+``maardu_ecmp.gds``                      the merged layout that sign-off judged, with its outline
+                                         layer (235/0) drawn as the L-shaped outline
+``maardu_ecmp.v``                        the final netlist, without tap and filler cells
+``maardu_ecmp_pg.v``                     the netlist with ``VDD`` and ``VSS`` ports and every
+                                         instance of the GDS, taps and fillers included, for LVS
+``maardu_ecmp.lef``                      the abstract
+``maardu_ecmp_{ss,tt,ff}.lib``           functional-mode timing models, one session a corner
+``maardu_ecmp_shift_{ss,tt,ff}.lib``     shift-mode timing models, one session a corner
+``maardu_ecmp_{ss,tt,ff}.spef``          parasitics
+``func.sdc``, ``shift.sdc``              the constraints of both modes, each in one file
+``pin_order.csv``                        every signal port with its side, layer, place and lane
+=======================================  ========================================================
 
 The pin order and the two SDC files are also committed under ``handoff/``,
 and sign-off checks that they equal the ones just built. ``make check-views``
-checks that the LEF, the netlist, the three models and the pin order list the
-same ports with the same directions and widths, and that every LEF pin lies on
-the side, layer and place of the pin order.
+checks that the LEF, the netlist, the six models and the pin order list the
+same ports with the same directions and widths, that every LEF pin lies on
+the side, layer and place of the pin order, that ``clk`` is the LEF's clock
+pin, that the GDS outline layer is the LEF's outline and that each model's
+area is the outline's area. ``make check-views-wrong`` shows it failing on a
+moved pin, a renamed pin, a clock pin marked as a signal and a model with the
+cells' area, and the GDS step failing on a shape drawn in the notch.
+
+Each model gives the block the area of its L-shaped outline, 83,879.775 um2.
+For the outputs, the model writer gives each clock-to-output arc twice: the
+second copy, marked ``sdf_cond : "1'b1"``, holds the early times, which a
+hold analysis takes as the smaller of the two.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have no layout in
 the kit, so they are empty cells of their LEF size in the GDS. The kit has one
@@ -43,7 +54,8 @@ Outline and notch
 
 The block is 268.272 um wide and 381.24 um high. The notch spans x 160.974 to
 268.272 um and y 209.79 to 381.24 um (107.298 by 171.45 um). It is outside the
-block: nothing of the block is drawn there, on any layer. The abstract's SIZE
+block: nothing of the block is drawn there, on any layer but the outline
+layer, which the hand-off GDS draws as the L-shaped outline. The abstract's SIZE
 is the full rectangle, since LEF allows no other, but its obstructions on M1
 to M7 follow the L-shaped outline and leave the notch free. The kit's
 technology LEF defines no OVERLAP layer, so the outline cannot be given as
@@ -51,6 +63,17 @@ one. A placer that reads only the SIZE will keep the notch free, so the SRAM
 stack must be placed there by hand.
 
 M8 and M9 are free over the whole block for the chip grid.
+
+Some shapes reach up to 23 nm past the south and north edges, while the LEF
+stops at the outline. ``make handoff`` measures them on the final GDS. The
+M1 and M2 rails of the edge rows in the west band reach 9 nm past (half
+their width), as do the ends of the M7 straps and the V1 cuts on those
+rails. The M3 to M5 strap vias in the west band reach up to 23 nm past, and
+the edge rows' cells draw their front-end layers up to 22 nm past. A
+neighbour placed flush against the south or north edge must therefore keep
+its own shapes 23 nm clear of the edge, or abut with rails on the same
+pitch and nets. Nothing reaches past the west or east edge, and nothing is
+drawn in the notch.
 
 Pins
 ----
@@ -85,11 +108,10 @@ Every output leaves from a register at its pin. The header data inputs go
 straight into registers at their pins; ``hdr_valid`` also enables its lane's
 input clock gate, and the configuration inputs pass one or two gates before
 their registers. The budgets count from the mean clock arrival at the block's
-registers, so the SDC and the timing models must be read with a propagated
-clock: the committed SDC files set it only when ``::clock_tree_built`` is 1,
-and with an ideal clock the models' clock-to-output and hold figures come out
-about 400 ps early. The SDC drives
-each input with a ``BUFx2_ASAP7_75t_R`` and loads each output with 4 fF.
+registers, so the SDC is read with a propagated clock, which the hand-off
+SDC files set. The SDC drives each input with a ``BUFx2_ASAP7_75t_R`` and
+loads each output with 4 fF. The timing models are written without the
+driver, so their arcs start at the pins.
 
 =====================  ==========================  ==========================
 ports                  functional mode (678 ps)    scan shift (10 ns)
@@ -102,9 +124,12 @@ ports                  functional mode (678 ps)    scan shift (10 ns)
 
 An input budget is the latest arrival after the clock edge at the registers.
 An output budget is the time left to the receiver before the next edge. In
-functional mode ``scan_en`` must be low. The flattened SDC files name the
-register whose clock arrival was nearest the mean at SS as the reference pin,
-so that a flat chip timing run sees the same budgets.
+functional mode ``scan_en`` must be low. The hand-off SDC files name one
+register as the reference pin of every budget, so that a flat chip timing
+run sees the same budgets. It is the register whose clock arrival lies
+nearest the mean at every corner (``g_lane[1].u_lane.bytes_h2[320]$_DFF_P_``),
+0.2 ps after the mean at SS, 0.1 ps after at TT and 0.1 ps before at FF, as
+``make handoff`` reads it on the r21 layout.
 
 Clock latency
 -------------
@@ -195,7 +220,13 @@ Scan
 
 The block has 24 scan chains of 917 to 924 flops each, from ``scan_in[23:0]``
 to ``scan_out[23:0]``. They shift at 100 MHz with ``scan_en`` high, which also
-opens the clock gates. The shift mode's constraints are in ``shift.sdc``.
+opens the clock gates. The shift mode's constraints are in ``shift.sdc``, and
+its models are ``maardu_ecmp_shift_{ss,tt,ff}.lib``.
+
+``scan_en`` is held by case analysis in both modes, at 0 in functional mode
+and at 1 in shift mode, so no model has an arc for it and no sign-off run
+timed a change of it. The tester must change ``scan_en`` only while ``clk``
+is stopped, or leave it a whole shift cycle to settle before the next edge.
 
 Figures from typical SRAM views
 -------------------------------
