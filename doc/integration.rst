@@ -27,6 +27,8 @@ file                                     contents
 ``maardu_ecmp_{ss,tt,ff}.spef``          parasitics
 ``func.sdc``, ``shift.sdc``              the constraints of both modes, each in one file
 ``pin_order.csv``                        every signal port with its side, layer, place and lane
+``shift_flop_enables.sdc``               ``shift.sdc`` with the scan flops' ``SE`` pins held at 1
+                                         in place of the ``scan_en`` port (see Scan)
 =======================================  ========================================================
 
 The pin order and the two SDC files are also committed under ``handoff/``,
@@ -40,12 +42,13 @@ moved pin, a renamed pin, a clock pin marked as a signal and a model with the
 cells' area, and the GDS step failing on a shape drawn in the notch.
 
 Each model gives the block the area of its L-shaped outline, 83,879.775 um2.
-For the outputs, the model writer gives each clock-to-output arc twice: the
-second copy, marked ``sdf_cond : "1'b1"``, holds the early times, which a
-hold analysis takes as the smaller of the two.
+For the outputs, the model writer gives each clock-to-output arc twice. The
+first copy, marked ``sdf_cond : "1'b1"``, holds the early times and the
+second the late ones, so a hold analysis takes the smaller of the two.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have no layout in
-the kit, so they are empty cells of their LEF size in the GDS. The kit has one
+the kit, so they are empty cells in the GDS, with no shapes at all. Their
+LEF sizes are 16.72 by 84 um and 16.72 by 42 um. The kit has one
 set of extraction rules for ASAP7, so the three SPEF files are the same
 extraction under three names.
 
@@ -104,12 +107,16 @@ each lane, 64 pins) lie in no field of the key and have no load.
 Port budgets
 ------------
 
-Every output leaves from a register at its pin. The header data inputs go
-straight into registers at their pins; ``hdr_valid`` also enables its lane's
-input clock gate, and the configuration inputs pass one or two gates before
-their registers. The budgets count from the mean clock arrival at the block's
-registers, so the SDC is read with a propagated clock, which the hand-off
-SDC files set. The SDC drives each input with a ``BUFx2_ASAP7_75t_R`` and
+The result outputs leave from registers beside their pins on the east edge,
+and the header data inputs go straight into registers beside their pins on
+the west edge. ``hdr_valid`` also enables its lane's input clock gate. The
+configuration ports and the scan ports on the south edge are not registered
+there. The configuration inputs pass one or two gates and then a long wire to
+the configuration engine's registers in the spine, the configuration outputs
+come from those registers, and each ``scan_out`` comes from the last flop of
+its chain, wherever placement put it. Their budgets leave room for these
+wires. The budgets count from the block's clock arrival at its registers, so
+the SDC is read with a propagated clock, which the hand-off SDC files set. The SDC drives each input with a ``BUFx2_ASAP7_75t_R`` and
 loads each output with 4 fF. The timing models are written without the
 driver, so their arcs start at the pins.
 
@@ -131,6 +138,14 @@ nearest the mean at every corner (``g_lane[1].u_lane.bytes_h2[320]$_DFF_P_``),
 0.2 ps after the mean at SS, 0.1 ps after at TT and 0.1 ps before at FF, as
 ``make handoff`` reads it on the r21 layout.
 
+Note that a timing engine counts a ``-reference_pin`` budget from that
+register's late clock arrival in a setup check and from its early arrival in
+a hold check, both with the SDC's derates. Sign-off's timing reads the same
+form of the SDC. With the SDC's driver on ``clk``, an STA session on the r21 views at SS
+read the reference register's late arrival as 436.2 ps and its early arrival
+as 372.4 ps, against a mean of 404.1 ps. So an input's setup budget starts
+about 32 ps after the mean arrival, and its hold budget about 32 ps before it.
+
 Clock latency
 -------------
 
@@ -143,26 +158,28 @@ its extracted parasitics. Each corner was read in a session of its own by
 ``clk`` adds about 28 ps at SS (r21 reads a mean of 404.2 ps with it).
 
 ======  =====================  =================================
-corner  mean, all registers    port registers (2801)
+corner  mean, all clock sinks  port registers (2801)
 ======  =====================  =================================
 SS      376.5 ps               353.8 to 396.7 ps, mean 370.1 ps
 TT      290.4 ps               272.1 to 304.1 ps, mean 285.5 ps
 FF      242.2 ps               225.4 to 253.9 ps, mean 237.9 ps
 ======  =====================  =================================
 
-The port registers are the first register behind each input and the last
-ahead of each output. The timing models carry the same clock tree delays in
+The mean is taken over every clock sink: the 22,169 flops and the 40 SRAM
+clock pins (at SS the mean without the SRAMs is 0.1 ps later). The port
+registers are the first register behind each input and the last ahead of
+each output. The timing models carry the same clock tree delays in
 their arcs.
 
 Hold at the inputs
 ------------------
 
-The block assumes that every input holds until the mean clock arrival at its
-registers (input delay ``-min 0`` from that arrival, with 8 ps of hold
+The block assumes that every input holds until the reference register's
+early clock arrival (input delay ``-min 0`` from it, with 8 ps of hold
 uncertainty). A parser register clocked at the block's mean arrival meets
 this with its own clock-to-output delay. The outputs are checked the same
-way (output delay ``-min 0``), so they change no earlier than the block's
-mean arrival. The timing models carry the hold checks of the port registers, so chip timing
+way (output delay ``-min 0``), so they change no earlier than that early
+arrival. The timing models carry the hold checks of the port registers, so chip timing
 with them shows any miss.
 
 Supply
@@ -225,7 +242,18 @@ its models are ``maardu_ecmp_shift_{ss,tt,ff}.lib``.
 
 ``scan_en`` is held by case analysis in both modes, at 0 in functional mode
 and at 1 in shift mode, so no model has an arc for it and no sign-off run
-timed a change of it. The tester must change ``scan_en`` only while ``clk``
+timed a change of it.
+
+``scan_en`` also drives the ``SE`` pins of the 76 clock gates
+(``ICGx1_ASAP7_75t_*``). OpenSTA takes a gate whose ``SE`` is held at 1 as
+passing no rising edge. An OpenSTA session on the r21 views with
+``shift.sdc`` left 15,644 of the 22,209 clock sinks without a rising clock
+and found no path from ``scan_in`` or to ``scan_out``. The place-and-route tool's timer, which wrote the shift
+models, and sign-off both time the gates as open. For OpenSTA, read
+``shift_flop_enables.sdc`` from ``make handoff`` instead: it holds the scan
+flops' ``SE`` pins at 1 and leaves the gates' enables free, so every register
+is clocked and the scan paths are timed, with the gates' enable checks
+added. The tester must change ``scan_en`` only while ``clk``
 is stopped, or leave it a whole shift cycle to settle before the next edge.
 
 Figures from typical SRAM views
