@@ -99,8 +99,11 @@ def main():
             print(f"gds_outline: layer {layout.get_info(index)} reaches {reach * layout.dbu:.3f} um past the outline "
                   f"with {beyond.count()} shapes, within x {extent.left * layout.dbu:.3f} to {extent.right * layout.dbu:.3f} um")
 
+    # No time stamps, so that the same layout gives the same file
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(arguments.output))
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(arguments.output), options)
 
     print(f"gds_outline: {arguments.output}, outline on {arguments.layer} L-shaped, the notch "
           f"{width - notch_left:.3f} x {height - notch_bottom:.3f} um left empty, no other layer touched")
