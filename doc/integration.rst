@@ -5,7 +5,8 @@ Maardu-ECMP integration notes
 between the header parser and the rewrite stage. It is a flat hard block in
 ASAP7 with a notch in its north-east corner, so that the neighbouring meter
 block's SRAM stack can sit there. The figures below are read from the final
-layout of run r21, which was built from commit 985b639.
+layout of run r21, which was built from commit 985b639 and rebuilt byte for
+byte by ``make signoff`` from a clean clone for release 1.0.
 
 Views
 -----

@@ -43,6 +43,8 @@ SIGNOFF FAIL: IR drop, port skew and slew open, the rest stale pending rows),
 run 3 on r14 (ended by the memory limit after 65 minutes), run 4 on r15 (not
 finished when the pass landed). Run 5, whole, on r15: see
 ``signoff-run5-r15.rst`` (SIGNOFF FAIL). Run 6, whole, on r21: see
-``signoff-run6-r21.rst`` (SIGNOFF PASS). r16 stopped in its setup stage (see its record); its
+``signoff-run6-r21.rst`` (SIGNOFF PASS). Release 1.0: ``make signoff`` from a
+clean clone rebuilt r21 byte for byte (whole run SIGNOFF PASS, 30 passed), and
+the release run on that build passed too; see ``release-1.0.rst``. r16 stopped in its setup stage (see its record); its
 figures are from the hold stage. r18 is not signed off by the cell check
 (utilization under 59%). n/r: not recorded.
