@@ -31,8 +31,8 @@ release commit, `make handoff` in the clean clone rebuilt every hand-off view
 byte for byte and `make check-views` passed. Figures below come from the
 release run unless the last column names another step of `make signoff`.
 
-The flow's own list of open items, `signoff/pending`, holds one row of the
-project's own (global route overflow, below), which names no sign-off check.
+The project's list of open items, `signoff/pending`, holds one row of its own
+(global route overflow, below), which names no sign-off check.
 The release run passed with it listed.
 
 | target (specification) | required | measured | run |
@@ -122,7 +122,7 @@ specification's ceiling is 105,300 um2):
 | abstract: pins on their layers, supply pins on M7, M1 to M7 obstructions following the L-shaped outline | `maardu_ecmp.lef` |
 | timing models at SS, TT and FF, one session each, without the SDC's driving cell, functional and shift mode | `maardu_ecmp_{ss,tt,ff}.lib`, `maardu_ecmp_shift_{ss,tt,ff}.lib` |
 | parasitics per corner (one set of extraction rules in the kit, so three copies) | `maardu_ecmp_{ss,tt,ff}.spef` |
-| constraints of both modes, each in one file, with a propagated clock | `func.sdc`, `shift.sdc` |
+| constraints of both modes, each in one file, with a propagated clock; shift mode also with the scan flops' enables held, for OpenSTA | `func.sdc`, `shift.sdc`, `shift_flop_enables.sdc` |
 | pin order: every port with side, layer, place and lane | `pin_order.csv` |
 
 The pin order and the SDC files are committed under `handoff/` and sign-off
@@ -189,8 +189,8 @@ Open in the hand-off, each written in the integration notes:
   whole shift cycle ahead of the next edge.
 - **OpenSTA and shift mode.** With `scan_en` held at 1, OpenSTA passes no
   rising edge through the clock gates, so `shift.sdc` leaves most registers
-  unclocked there; `make handoff` also writes `shift_flop_enables.sdc`, which
-  OpenSTA times in full.
+  unclocked there; `make handoff` also writes `shift_flop_enables.sdc`, with
+  which OpenSTA times the scan paths.
 - The models name no related supply pin for their signal pins, and the SPEF
   files are one extraction under three names (the kit has one rule set).
 - The fast-corner sessions read the kit's SIMPLE RVT FF library in two
