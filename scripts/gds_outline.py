@@ -8,25 +8,11 @@ it stops if anything but the outline layer lies in the notch.
 
 import argparse
 import pathlib
-import re
 import sys
 
 import klayout.db as db
 
-OUTLINE_VALUE = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-
-
-def read_outline(path):
-    values = {}
-    for line in path.read_text().splitlines():
-        match = OUTLINE_VALUE.match(line)
-        if match:
-            values[match.group(1)] = match.group(2)
-    try:
-        return (float(values["die_width"]), float(values["die_height"]),
-                float(values["notch_left"]), float(values["spine_top"]))
-    except KeyError as missing:
-        sys.exit(f"gds_outline: {path} gives no {missing}")
+from block_outline import read_outline
 
 
 def main():
@@ -39,7 +25,7 @@ def main():
     for path in (arguments.gds, arguments.outline):
         if not path.is_file():
             sys.exit(f"gds_outline: cannot read {path}")
-    width, height, notch_left, notch_bottom = read_outline(arguments.outline)
+    width, height, notch_left, notch_bottom = read_outline(arguments.outline, "gds_outline")
 
     layout = db.Layout()
     layout.read(str(arguments.gds))

@@ -6,24 +6,10 @@ import pathlib
 import re
 import sys
 
+from block_outline import outline_area
+
 NOMINAL = re.compile(r"^\s*nom_(voltage|temperature)\s*:\s*([-\d.]+)\s*;")
 AREA = re.compile(r"^(\s*)area\s*:\s*[-\d.]+\s*;\s*$")
-OUTLINE_VALUE = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-
-
-def outline_area(path):
-    """The area of the L-shaped outline: the die less the north-east notch."""
-    values = {}
-    for line in path.read_text().splitlines():
-        match = OUTLINE_VALUE.match(line)
-        if match:
-            values[match.group(1)] = match.group(2)
-    try:
-        width, height = float(values["die_width"]), float(values["die_height"])
-        notch_left, notch_bottom = float(values["notch_left"]), float(values["spine_top"])
-    except KeyError as missing:
-        sys.exit(f"label_liberty: {path} gives no {missing}")
-    return width * height - (width - notch_left) * (height - notch_bottom)
 
 
 def main():
@@ -39,7 +25,7 @@ def main():
     for path in (arguments.model, arguments.outline):
         if not path.is_file():
             sys.exit(f"label_liberty: cannot read {path}")
-    area = outline_area(arguments.outline)
+    area = outline_area(arguments.outline, "label_liberty")
 
     lines = arguments.model.read_text().splitlines()
     nominal = {}

@@ -6,21 +6,9 @@ import pathlib
 import re
 import sys
 
+from block_outline import read_outline
+
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
-OUTLINE_VALUE = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-
-
-def read_outline(path):
-    values = {}
-    for line in path.read_text().splitlines():
-        match = OUTLINE_VALUE.match(line)
-        if match:
-            values[match.group(1)] = match.group(2)
-    try:
-        return (float(values["die_width"]), float(values["die_height"]),
-                float(values["notch_left"]), float(values["spine_top"]))
-    except KeyError as missing:
-        sys.exit(f"shape_abstract: {path} gives no {missing}")
 
 
 def number(value):
@@ -40,7 +28,7 @@ def main():
         if not path.is_file():
             sys.exit(f"shape_abstract: cannot read {path}")
 
-    width, height, notch_left, notch_bottom = read_outline(arguments.outline)
+    width, height, notch_left, notch_bottom = read_outline(arguments.outline, "shape_abstract")
 
     def in_notch(left, bottom, right, top):
         return right > notch_left and top > notch_bottom
