@@ -67,10 +67,11 @@ FF      +118.8      +6784.9     +0.3
 After the runs
 --------------
 
-The later commits change the hand-off scripts and the documents only. They
-add ``shift_flop_enables.sdc`` to the views and take the time stamps out of
-the hand-off GDS, which had made two builds of it differ in 1,200 header
-bytes. At the last of them, ``make handoff``, ``make check-views`` and ``make
+The later commits up to the release commit, f9c3921, change the hand-off
+scripts and the documents only. They add ``shift_flop_enables.sdc`` to the
+views, take the time stamps out of the hand-off GDS, which had made two builds
+of it differ in 1,200 header bytes, and give three scripts one outline reader.
+At f9c3921, ``make handoff``, ``make check-views`` and ``make
 check-views-wrong`` were run again in the clean clone. Every file of
 ``build/handoff/`` then equalled the one built in the working tree from r21,
 the GDS included, and the three committed views equalled the built ones.

@@ -24,11 +24,11 @@ layout of run r21 byte for byte, passed every own check and ended
 `signoff run --release` (`make release`) on that same build gave the same
 verdict under the release bars, with no check left out and every figure equal
 to the whole run's and within the bar of [runs/signoff.csv](runs/signoff.csv).
-The record is [runs/release-1.0.rst](runs/release-1.0.rst). The release commit
-is the one that adds this section and that record. The commits between the
-build and it change only the hand-off scripts and the documents. At the
-release commit, `make handoff` in the clean clone rebuilt every hand-off view
-byte for byte and `make check-views` passed. Figures below come from the
+The record is [runs/release-1.0.rst](runs/release-1.0.rst). Release 1.0 is
+commit `f9c3921`. The commits between the build and it change only the
+hand-off scripts and the documents, and the later ones only the README and
+the run records. At `f9c3921`, `make handoff` in the clean clone rebuilt every
+hand-off view byte for byte and `make check-views` passed. Figures below come from the
 release run unless the last column names another step of `make signoff`.
 
 The project's list of open items, `signoff/pending`, holds one row of its own
