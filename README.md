@@ -216,9 +216,8 @@ design, the flow through detailed routing and the routed repairs to GDS, the
 sign-off checks of the routed design (macros, grid, routing, slack; a miss
 that `signoff/pending` does not list fails), and the equivalence proof of the
 final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
-fresh clone with an empty HOME, at commit `e3bf748`, took 2,145 s (36 minutes;
-9 passed, 0 failed), beside a whole sign-off run on the same machine; the CI
-run of commit `43991f2` passed in 2,095 s. The unit and lane runs and every
+fresh clone with an empty HOME, at commit `cbba395` (the same build inputs as
+release 1.0), took 2,129 s (35 minutes; 9 passed, 0 failed). The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
 whole `make signoff` took 2 h 40 min from a clean clone, and the release run
 2 h 4 min beside it. Build products go to `build/`; a stage reruns only
