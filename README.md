@@ -216,7 +216,7 @@ design, the flow through detailed routing and the routed repairs to GDS, the
 sign-off checks of the routed design (macros, grid, routing, slack; a miss
 that `signoff/pending` does not list fails), and the equivalence proof of the
 final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
-fresh clone with an empty HOME, at commit `cbba395` (the same build inputs as
+fresh clone with an empty HOME, at commit `cbba395` (whose `make test` inputs equal those of
 release 1.0), took 2,129 s (35 minutes; 9 passed, 0 failed). The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
 whole `make signoff` took 2 h 40 min from a clean clone, and the release run
