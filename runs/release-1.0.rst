@@ -1,8 +1,8 @@
 Release 1.0: make signoff from a clean clone, and the release run
 ================================================================
 
-We cloned the repository afresh, pointed ``build/`` at an empty folder and ran
-``make signoff`` with an empty HOME. The clone was at commit 92aff15 when the
+``make signoff`` ran in a fresh clone of the repository, with ``build/``
+linked to an empty folder and an empty HOME. The clone was at commit 92aff15 when the
 layout was built. It was moved forward to commit 867d84e, which changed only
 the GDS outline step's report and the integration notes, before the hand-off
 step ran. Then ``make release`` (``signoff run --release``, 7 cores, its own
