@@ -7,14 +7,10 @@ read_fast_views
 set_thread_count $thread_count
 read_timing_setup
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::pnr_extract_options
-write_spef $build_dir/10_hold_before.spef
-read_spef $build_dir/10_hold_before.spef
+extract_routed $build_dir/10_hold_before.spef
 report_slack $build_dir/reports/10_hold_before.txt
 
-# A few picoseconds of margin cover the difference between this extraction and sign-off's
-set hold_repair_margin 5
-repair_routed [list repair_hold $hold_repair_margin]
+repair_routed [list repair_hold $routed_hold_margin]
 detailed_route -output_drc $build_dir/reports/10_hold_drc.rpt \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 

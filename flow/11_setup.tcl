@@ -1,13 +1,11 @@
-# Slew and setup repair at the slow corner on the routed design, after the hold repair, which slows
-# some paths that had setup to spare at global route
+# Slew, setup and hold repair at the slow corner on the routed design, after the fast corner's hold
+# repair, which slows some paths that had setup to spare at global route
 source flow/settings.tcl
 source flow/eco_route.tcl
 read_checkpoint 10_hold
 read_timing_setup
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::pnr_extract_options
-write_spef $build_dir/11_setup_before.spef
-read_spef $build_dir/11_setup_before.spef
+extract_routed $build_dir/11_setup_before.spef
 report_slack $build_dir/reports/11_setup_before.txt
 
 # The scan enable's leaves were kept from the repairs until here. A few still drive their
@@ -21,7 +19,8 @@ repair_routed "unset_dont_touch \[get_cells scan_en_*\]
   unset_case_analysis \[get_ports scan_en\]
   repair_design -slew_margin 25
   set_case_analysis 0 \[get_ports scan_en\]
-  repair_timing -setup -setup_margin $setup_repair_margin"
+  repair_timing -setup -setup_margin $setup_repair_margin
+  repair_hold $routed_hold_margin"
 detailed_route -output_drc $build_dir/reports/11_setup_drc.rpt \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 

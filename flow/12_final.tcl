@@ -17,9 +17,7 @@ check_placement -verbose
 write_checkpoint final
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::pnr_extract_options
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_routed $build_dir/final.spef
 report_slack $build_dir/reports/12_final.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/12_final_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/12_final_hold.txt

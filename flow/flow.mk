@@ -51,7 +51,7 @@ $(STAGE_STAMPS)/10_hold.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_rou
 $(STAGE_STAMPS)/11_setup.sum: $(FLOW_BUILD)/10_hold.odb
 $(STAGE_STAMPS)/11_setup.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/10_hold.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_setup.odb
-$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/11_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl flow/12_final_corner.tcl $(FLOW_BUILD)/11_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -68,6 +68,9 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(PNR) -no_init -exit flow/12_final.tcl > $(FLOW_BUILD)/logs/12_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/12_final.log; exit 1; }
+	FLOW_CORNER=tt $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_tt.log 2>&1 & typical=$$!; \
+	FLOW_CORNER=ff $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_ff.log 2>&1 & fast=$$!; \
+	wait $$typical && wait $$fast || { tail -20 $(FLOW_BUILD)/logs/12_final_tt.log $(FLOW_BUILD)/logs/12_final_ff.log; exit 1; }
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.

@@ -30,14 +30,24 @@ foreach flavor {LVT SLVT RVT} {
 lappend slow_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
 
 # The fast corner, for the last hold repair. The macros have one view, which serves both.
+# The kit has SIMPLE RVT at FF in two versions: the first is read, as at the other corners.
 set fast_libs {}
 foreach flavor {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]
+    lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]] 0]
   }
   lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_*.lib]
 }
 lappend fast_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
+# The typical corner, for the final reports alone
+set typical_libs {}
+foreach flavor {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend typical_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz]
+  }
+  lappend typical_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_2*.lib]
+}
+lappend typical_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Floorplan
@@ -154,6 +164,12 @@ proc read_slow_views {} {
 
 proc read_fast_views {} {
   foreach lib $::fast_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_typical_views {} {
+  foreach lib $::typical_libs {
     read_liberty $lib
   }
 }

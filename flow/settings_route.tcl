@@ -21,6 +21,9 @@ set input_register_advance 0
 
 # Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
 set hold_margin 0
+# On the routed design, at FF and then at SS, each in a session of its own. Sign-off asks
+# for 5 ps at every corner; the extra picosecond covers the flow's extraction against its own.
+set routed_hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
   set options {}
@@ -45,6 +48,27 @@ proc read_timing_setup {} {
   if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     uplevel #0 source $::env(PNR_HOOKS)
   }
+}
+
+# Via resistance per cut in ohms, the kit's values. The platform's RC script leaves them in the
+# technology in kilohms for its estimates, which the extractor takes as ohms: the flow's parasitics
+# then had vias a thousand times too light and read hold 4.7 ps better than sign-off at FF
+# (run r21, the same path in both). They are set for the extraction alone and put back after.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  foreach {name ohms} $::cut_resistance {
+    set layer [$tech findLayer $name]
+    lappend kept $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::pnr_extract_options
+  foreach {layer value} $kept {
+    $layer setResistance $value
+  }
+  write_spef $spef
+  read_spef $spef
 }
 
 proc report_slack {file} {
