@@ -333,8 +333,17 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     [$driver findITerm Y] connect $net
     if {$kind eq "far"} {
       set island_buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_island_$index]
-      $island_buffer setLocation [lindex $island_buffer_left $index] [expr {round($bottom * $dbu)}]
-      $island_buffer setPlacementStatus PLACED
+      # It takes its row's orientation and stays put: placed as R0 on a flipped row of the
+      # north islands, legalization moved it into the band or the next island (run r21).
+      set island_y [expr {round($bottom * $dbu)}]
+      foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $island_y} {
+          $island_buffer setOrient [$row getOrient]
+          break
+        }
+      }
+      $island_buffer setLocation [lindex $island_buffer_left $index] $island_y
+      $island_buffer setPlacementStatus FIRM
       [$island_buffer findITerm A] connect $net
       set net [odb::dbNet_create $block sram_clock_island_${index}_net]
       [$island_buffer findITerm Y] connect $net

@@ -7,7 +7,7 @@ PLACED_DEF := $(FLOW_BUILD)/6_place.def
 PLACED_PNG := $(FLOW_BUILD)/pictures/6_place.png
 export FLOW_BUILD NETLIST FUNC_SDC
 
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_hold 11_setup 12_final
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_setup 11_hold_fast 11_hold_typical 12_final
 
 .PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong \
         check-floorplan-routed check-floorplan-notch-wire clean-flow readme-picture FORCE
@@ -17,8 +17,8 @@ floorplan: $(FLOW_BUILD)/4_pdn.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 grt: $(FLOW_BUILD)/8_grt.odb
 route: $(FLOW_BUILD)/9_route.odb
-hold: $(FLOW_BUILD)/10_hold.odb
-setup: $(FLOW_BUILD)/11_setup.odb
+setup: $(FLOW_BUILD)/10_setup.odb
+hold: $(FLOW_BUILD)/11_hold_typical.odb
 final: $(FLOW_BUILD)/final.odb
 
 
@@ -46,12 +46,14 @@ $(STAGE_STAMPS)/8_grt.sum: $(FLOW_BUILD)/7_cts.odb
 $(STAGE_STAMPS)/8_grt.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/7_cts.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/9_route.sum: $(FLOW_BUILD)/8_grt.odb
 $(STAGE_STAMPS)/9_route.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/8_grt.def $(FLOW_BUILD)/8_grt.guide $(PNR_HOOKS)
-$(STAGE_STAMPS)/10_hold.sum: $(FLOW_BUILD)/9_route.odb
-$(STAGE_STAMPS)/10_hold.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/11_setup.sum: $(FLOW_BUILD)/10_hold.odb
-$(STAGE_STAMPS)/11_setup.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/10_hold.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_setup.odb
-$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl flow/12_final_corner.tcl $(FLOW_BUILD)/11_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/10_setup.sum: $(FLOW_BUILD)/9_route.odb
+$(STAGE_STAMPS)/10_setup.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_fast.sum: $(FLOW_BUILD)/10_setup.odb
+$(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/10_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast.odb
+$(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_hold_typical.odb
+$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl flow/12_final_corner.tcl $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -64,13 +66,27 @@ $(FLOW_BUILD)/%.odb: $(STAGE_STAMPS)/%.sum
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
-# The last stage writes the final database, DEF, netlist and parasitics under fixed names
-$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum
+# Parasitics of a routed stage by the open extractor, which reads them as sign-off does
+$(STAGE_STAMPS)/extract.sum: STAMP_INPUTS = flow/settings_route.tcl
+extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) -no_init -exit flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb $(STAGE_STAMPS)/extract.sum
+	$(call extract,$(FLOW_BUILD)/$*.def,$@,$(FLOW_BUILD)/logs/extract_$*.log)
+
+$(FLOW_BUILD)/10_setup.odb: $(FLOW_BUILD)/9_route.spef
+$(FLOW_BUILD)/11_hold_fast.odb: $(FLOW_BUILD)/10_setup.spef
+$(FLOW_BUILD)/11_hold_typical.odb: $(FLOW_BUILD)/11_hold_fast.spef
+
+# The last stage writes the final database, DEF and netlist under fixed names, then the
+# parasitics and a timing report at each corner
+$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum $(STAGE_STAMPS)/extract.sum
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(PNR) -no_init -exit flow/12_final.tcl > $(FLOW_BUILD)/logs/12_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/12_final.log; exit 1; }
+	$(call extract,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.spef,$(FLOW_BUILD)/logs/extract_final.log)
+	FLOW_CORNER=ss $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_ss.log 2>&1 & slow=$$!; \
 	FLOW_CORNER=tt $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_tt.log 2>&1 & typical=$$!; \
 	FLOW_CORNER=ff $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_ff.log 2>&1 & fast=$$!; \
-	wait $$typical && wait $$fast || { tail -20 $(FLOW_BUILD)/logs/12_final_tt.log $(FLOW_BUILD)/logs/12_final_ff.log; exit 1; }
+	wait $$slow && wait $$typical && wait $$fast || { tail -5 $(FLOW_BUILD)/logs/12_final_??.log; exit 1; }
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.

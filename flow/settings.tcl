@@ -30,7 +30,7 @@ foreach flavor {LVT SLVT RVT} {
 lappend slow_libs $platform_dir/lib/NLDM/$member_macro.lib $platform_dir/lib/NLDM/$group_macro.lib
 
 # The fast corner, for the last hold repair. The macros have one view, which serves both.
-# The kit has SIMPLE RVT at FF in two versions: the first is read, as at the other corners.
+# The kit holds SIMPLE RVT at FF under two names, one a link to the other, so one is read.
 set fast_libs {}
 foreach flavor {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE} {

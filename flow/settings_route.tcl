@@ -21,8 +21,8 @@ set input_register_advance 0
 
 # Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
 set hold_margin 0
-# On the routed design, at FF and then at SS, each in a session of its own. Sign-off asks
-# for 5 ps at every corner; the extra picosecond covers the flow's extraction against its own.
+# On the routed design, at SS, FF and TT in turn, each in a session of its own. Sign-off asks
+# for 5 ps at every corner, and the extra picosecond covers what later repairs and routing move.
 set routed_hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
@@ -30,9 +30,15 @@ proc repair_hold {margin} {
   if {[info exists ::pnr_hold_options]} {
     set options $::pnr_hold_options
   }
+  # Shift mode times scan_en with the early edge that func.sdc gives it, 0 ps from the mean
+  # arrival, so with its case analysis lifted the same repair covers the enable tree and the
+  # scan paths. Left held, an SE pin next to the enable tree's first leaf missed hold in
+  # shift by 37 ps at SS (run r21).
+  unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::hold_cells
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Timing set-up of the stages after the clock tree
@@ -50,26 +56,10 @@ proc read_timing_setup {} {
   }
 }
 
-# Via resistance per cut in ohms, the kit's values. The platform's RC script leaves them in the
-# technology in kilohms for its estimates, which the extractor takes as ohms: the flow's parasitics
-# then had vias a thousand times too light and read hold 4.7 ps better than sign-off at FF
-# (run r21, the same path in both). They are set for the extraction alone and put back after.
+# Parasitics of the routed design come from the open extractor, with the kit's rules and these
+# via resistances in ohms per cut (flow/extract.tcl). The router's own extractor read about 10%
+# less capacitance on the clock nets, and hold 4.7 ps better than sign-off at FF on run r21.
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-proc extract_routed {spef} {
-  set tech [ord::get_db_tech]
-  set kept {}
-  foreach {name ohms} $::cut_resistance {
-    set layer [$tech findLayer $name]
-    lappend kept $layer [$layer getResistance]
-    $layer setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::pnr_extract_options
-  foreach {layer value} $kept {
-    $layer setResistance $value
-  }
-  write_spef $spef
-  read_spef $spef
-}
 
 proc report_slack {file} {
   set report [open $file w]

@@ -133,8 +133,8 @@ note ""
 note [format "%-12s %-7s %9s %-30s %8s %6s" lane stages "skew" "paths part at" "at (ps)" "below"]
 foreach lane {0 1 2 3} {
   for {set stage 0} {$stage < 7} {incr stage} {
-    set from "g_lane\[$lane\].u_lane.u_gate_h$stage.u_icg"
-    set to "g_lane\[$lane\].u_lane.u_gate_h[expr {$stage + 1}].u_icg"
+    set from "g_lane\\\[$lane\\\].u_lane.u_gate_h$stage.u_icg"
+    set to "g_lane\\\[$lane\\\].u_lane.u_gate_h[expr {$stage + 1}].u_icg"
     if {![dict exists $gate_mean $from] || ![dict exists $gate_mean $to]} {
       continue
     }

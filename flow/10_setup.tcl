@@ -1,12 +1,11 @@
-# Slew, setup and hold repair at the slow corner on the routed design, after the fast corner's hold
-# repair, which slows some paths that had setup to spare at global route
+# Slew, setup and hold repair at the slow corner on the routed design
 source flow/settings.tcl
 source flow/eco_route.tcl
-read_checkpoint 10_hold
+read_checkpoint 9_route
 read_timing_setup
 
-extract_routed $build_dir/11_setup_before.spef
-report_slack $build_dir/reports/11_setup_before.txt
+read_spef $build_dir/9_route.spef
+report_slack $build_dir/reports/10_setup_before.txt
 
 # The scan enable's leaves were kept from the repairs until here. A few still drive their
 # loads over the 320 ps slew limit (33 SE pins at sign-off in run r14), so this repair
@@ -21,7 +20,7 @@ repair_routed "unset_dont_touch \[get_cells scan_en_*\]
   set_case_analysis 0 \[get_ports scan_en\]
   repair_timing -setup -setup_margin $setup_repair_margin
   repair_hold $routed_hold_margin"
-detailed_route -output_drc $build_dir/reports/11_setup_drc.rpt \
+detailed_route -output_drc $build_dir/reports/10_setup_drc.rpt \
   -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 
-write_checkpoint 11_setup
+write_checkpoint 10_setup
