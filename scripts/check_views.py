@@ -97,6 +97,51 @@ def read_liberty(path, cell):
     return bits, widths
 
 
+def read_liberty_supplies(path, cell):
+    """The library's voltage maps, and the cell's pg_pin and pin groups with their supply attributes."""
+    voltages = {}
+    pg_pins = {}
+    pins = {}
+    stack = []
+    for line in path.read_text().splitlines():
+        stripped = line.strip()
+        match = re.match(r'(\w+)\s*\(\s*"?([^")]*?)"?\s*(?:,[^)]*)?\)\s*\{', stripped)
+        if match:
+            stack.append((match.group(1), match.group(2)))
+        elif stack:
+            match = re.match(r'voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-\d.]+)\s*\)', stripped)
+            if match and len(stack) == 1:
+                voltages[match.group(1)] = float(match.group(2))
+            match = re.match(r'(\w+)\s*:\s*"?([\w.]+)"?\s*;', stripped)
+            inside_cell = len(stack) >= 3 and stack[1] == ("cell", cell)
+            if match and inside_cell and stack[-1][0] in ("pin", "pg_pin"):
+                groups = pins if stack[-1][0] == "pin" else pg_pins
+                groups.setdefault(stack[-1][1], {})[match.group(1)] = match.group(2)
+            elif inside_cell and stack[-1][0] == "pin":
+                pins.setdefault(stack[-1][1], {})
+        stack = stack[:max(0, len(stack) - stripped.count("}"))] if "}" in stripped else stack
+    return voltages, pg_pins, pins
+
+
+def check_supplies(path, cell, fail):
+    voltages, pg_pins, pins = read_liberty_supplies(path, cell)
+    for name, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
+        if name not in voltages:
+            fail(f"{path.name}: no voltage_map for {name}")
+        group = pg_pins.get(name)
+        if group is None:
+            fail(f"{path.name}: no pg_pin {name}")
+        elif group.get("pg_type") != kind or group.get("voltage_name") != name:
+            fail(f"{path.name}: pg_pin {name} is {group.get('pg_type')} on {group.get('voltage_name')}, "
+                 f"not {kind} on {name}")
+    for attribute, supply in (("related_power_pin", "VDD"), ("related_ground_pin", "VSS")):
+        lacking = sorted(name for name, attributes in pins.items() if attributes.get(attribute) != supply)
+        if lacking:
+            fail(f"{path.name}: {len(lacking)} of {len(pins)} signal pins without {attribute} {supply}, "
+                 f"such as {lacking[0]}")
+    return len(pins)
+
+
 def polygon_area(points):
     return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
 
@@ -272,6 +317,8 @@ def main():
             fail(f"{path.name}: no area of cell {arguments.design}")
         elif abs(area - outline_area) > 0.01:
             fail(f"{path.name}: area {area:.3f} um2, the LEF's outline {outline_area:.3f} um2")
+        signal_pins = check_supplies(path, arguments.design, fail)
+        print(f"{path.name}: supply pins and the related pins of {signal_pins} signal pins checked")
         for base, width in widths.items():
             if netlist_widths.get(base) != width:
                 fail(f"{path.name}: bus {base} is {width} bits wide, the netlist's {netlist_widths.get(base)}")

@@ -19,9 +19,14 @@ handoff_note_tt = Arcs include the SDC's on-chip variation derates. The cells ar
 handoff_note_func = Functional mode: scan_en is held at 0 by case analysis, so it has no arc; scan_in and scan_out have their test budgets.
 handoff_note_shift = Shift mode: scan_en is held at 1 by case analysis, so it has no arc, and every flop loads its scan input.
 
+# Supply voltages of each corner, from the kit's library of the working flavor
+HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+handoff_supply   = $(HANDOFF_KIT_LIBS)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+
 # $(call label_model,LABEL,CORNER NAME,corner,mode)
 label_model = python3 scripts/label_liberty.py $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).raw.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).lib \
-  --corner $(2) --outline $(FLOW_BUILD)/outline.tcl --note "$(handoff_note_$(3))" --note "$(handoff_note_$(4))"
+  --corner $(2) --outline $(FLOW_BUILD)/outline.tcl --supply-from $(call handoff_supply,$(2)) \
+  --note "$(handoff_note_$(3))" --note "$(handoff_note_$(4))"
 
 # The integrator's SDC of a mode, with the budgets' reference register nearest the mean at every corner
 integration_sdc = python3 scripts/flatten_sdc.py constraints/$(1).sdc $(HANDOFF_DIR)/$(1).sdc --built-tree \
@@ -70,7 +75,8 @@ check-views:
 	$(HANDOFF_PYTHON) scripts/check_views.py $(HANDOFF_VIEWS)
 
 # The same views with one pin moved to the east edge, one renamed, the clock pin given USE
-# SIGNAL, a model with the cells' area in place of the outline's, and a GDS with a shape in the notch
+# SIGNAL, a model with the cells' area in place of the outline's, a model without supply pins,
+# and a GDS with a shape in the notch
 WRONG_VIEWS_DIR := build/checks/cases
 WRONG_LIBERTY   := $(HANDOFF_DIR)/$(DESIGN_TOP)_ss.lib
 check-views-wrong:
@@ -79,6 +85,7 @@ check-views-wrong:
 	python3 tests/cases/views_moved_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(WRONG_VIEWS_DIR)/renamed_pin.lef 'res_port[5]' --rename 'res_port_5'
 	python3 tests/cases/views_moved_pin.py $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(WRONG_VIEWS_DIR)/clock_signal.lef clk --use SIGNAL
 	sed 's/^\(    area : \)[0-9.]*;/\165443.533;/' $(WRONG_LIBERTY) > $(WRONG_VIEWS_DIR)/cell_area.lib
+	python3 tests/cases/liberty_no_supply.py $(WRONG_LIBERTY) $(WRONG_VIEWS_DIR)/no_supply.lib
 	$(HANDOFF_PYTHON) tests/cases/gds_in_notch.py $(FLOW_BUILD)/final.gds $(WRONG_VIEWS_DIR)/in_notch.gds
 	@status=0; \
 	for case in moved_pin:'placement: hdr_valid\[2\] in the LEF on M4 at the east edge' \
@@ -101,6 +108,15 @@ check-views-wrong:
 	  tail -5 $(WRONG_VIEWS_DIR)/cell_area.log; echo "check-views-wrong cell_area: the check failed, but not on the area"; status=1; \
 	else \
 	  grep "^FAIL" $(WRONG_VIEWS_DIR)/cell_area.log; echo "check-views-wrong cell_area: the check failed, as it must"; \
+	fi; \
+	if $(HANDOFF_PYTHON) scripts/check_views.py $(subst $(WRONG_LIBERTY),$(WRONG_VIEWS_DIR)/no_supply.lib,$(HANDOFF_VIEWS)) \
+	     > $(WRONG_VIEWS_DIR)/no_supply.log 2>&1; then \
+	  echo "check-views-wrong no_supply: the check passed a wrong input"; status=1; \
+	elif ! grep -q "^FAIL  no_supply.lib: no pg_pin VDD" $(WRONG_VIEWS_DIR)/no_supply.log \
+	     || ! grep -q "^FAIL  no_supply.lib: 2609 of 2609 signal pins without related_power_pin VDD" $(WRONG_VIEWS_DIR)/no_supply.log; then \
+	  tail -5 $(WRONG_VIEWS_DIR)/no_supply.log; echo "check-views-wrong no_supply: the check failed, but not on the supply pins"; status=1; \
+	else \
+	  grep "^FAIL" $(WRONG_VIEWS_DIR)/no_supply.log; echo "check-views-wrong no_supply: the check failed, as it must"; \
 	fi; \
 	if $(HANDOFF_PYTHON) scripts/gds_outline.py $(WRONG_VIEWS_DIR)/in_notch.gds $(FLOW_BUILD)/outline.tcl $(WRONG_VIEWS_DIR)/in_notch_outline.gds \
 	     > $(WRONG_VIEWS_DIR)/in_notch.log 2>&1; then \
