@@ -29,15 +29,17 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Shift holds scan_en high, so every flop loads its scan input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a tester input like the others, not held: its tree to the scan flops' and clock
+# gates' SE pins is timed for setup and hold within the tester's budget, the scan paths and
+# the functional paths through the scan multiplexers both at 100 MHz, and the clock passes
+# the gates through their SE pins as the timer sees them.
 
 # Port budgets count from the mean clock arrival at the registers
 # Port budgets count from g_lane[1].u_lane.bytes_h2[320]$_DFF_P_/CLK, the register nearest the mean clock arrival at every corner:
 # its arrival less the mean is SS +0.2 ps, TT +0.1 ps, FF -0.1 ps on the final layout.
 set outside [list -clock clk -reference_pin [get_pins {g_lane[1].u_lane.bytes_h2[320]$_DFF_P_/CLK}]]
 
-# Tester budget on every port
+# Tester budget on every port, scan_en included
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

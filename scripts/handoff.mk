@@ -17,7 +17,7 @@ handoff_note_ss = Arcs include the SDC's on-chip variation derates. The SRAM mac
 handoff_note_ff = $(handoff_note_ss)
 handoff_note_tt = Arcs include the SDC's on-chip variation derates. The cells are at TT, but the SRAM macros have a typical view only, so the figures of this model are estimates.
 handoff_note_func = Functional mode: scan_en is held at 0 by case analysis, so it has no arc; scan_in and scan_out have their test budgets.
-handoff_note_shift = Shift mode: scan_en is held at 1 by case analysis, so it has no arc, and every flop loads its scan input.
+handoff_note_shift = Shift mode: scan_en is a tester input with the shift budget, so it has setup and hold arcs to clk; every flop loads its scan input while it is high.
 
 # Supply voltages of each corner, from the kit's library of the working flavor
 HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
