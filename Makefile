@@ -34,6 +34,7 @@ help:
 	@echo "make own-checks       the project's own checks on the final layout and netlist, unit and lane runs"
 	@echo "make handoff          hand-off views of the final layout in build/handoff"
 	@echo "make check-views      the hand-off views agree on ports and pins"
+	@echo "make check-shift-sdc  the hand-off shift SDC clocks and constrains every register in OpenSTA"
 	@echo "make signoff          the layout, the own checks and the whole sign-off run"
 	@echo "make release          the release run on the built layout, into build/signoff-release"
 	@echo "make test             everything that CI runs"
@@ -99,7 +100,7 @@ own-checks: $(FLOW_BUILD)/final.odb
 signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff check-views check-views-wrong || status=1; \
+	$(MAKE) --no-print-directory handoff check-views check-views-wrong check-shift-sdc check-shift-sdc-wrong || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status
 

@@ -9,16 +9,10 @@ import sys
 SOURCE = re.compile(r"^\s*source\s+\$constraints_dir/(\S+)\s*$")
 HELPER = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
 MEAN_ARRIVAL = re.compile(r"^\s*set\s+outside\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-SCAN_ENABLE_HIGH = re.compile(r"^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$")
-FLOP_ENABLES = ('set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] '
-                '-filter "lib_pin_name == SE"]')
 TREE_BUILT = re.compile(r"^\s*if\s+\{\[info exists ::clock_tree_built\]\s+&&\s+\$::clock_tree_built\}\s+\{\s*$")
 
 
-flop_enables_done = []
-
-
-def flatten(path, drop_driving_cell, reference_pin, built_tree, out, reference_notes=(), flop_enables=False):
+def flatten(path, drop_driving_cell, reference_pin, built_tree, out, reference_notes=()):
     folder = path.parent
     in_tree_block = False
     for line in path.read_text().splitlines():
@@ -41,15 +35,8 @@ def flatten(path, drop_driving_cell, reference_pin, built_tree, out, reference_n
             if not included.is_file():
                 sys.exit(f"flatten_sdc: {path} sources {included}, which is missing")
             out.append("")
-            flatten(included, drop_driving_cell, reference_pin, built_tree, out, reference_notes, flop_enables)
+            flatten(included, drop_driving_cell, reference_pin, built_tree, out, reference_notes)
             out.append("")
-            continue
-        if flop_enables and SCAN_ENABLE_HIGH.match(line):
-            # An engine that takes the clock gates' SE at 1 as a constant passes no rising edge
-            # through them; holding the scan flops' SE pins instead leaves the gates' enables free.
-            out.append("# The scan flops' SE pins are held in place of the scan_en port, so the clock gates pass both edges.")
-            out.append(FLOP_ENABLES)
-            flop_enables_done.append(path)
             continue
         if drop_driving_cell and line.lstrip().startswith("set_driving_cell"):
             continue
@@ -75,8 +62,6 @@ def main():
                         help="clock latency file whose reference_pin replaces the mean arrival lookup")
     parser.add_argument("--built-tree", action="store_true",
                         help="set the propagated clock unconditionally, as the built tree allows")
-    parser.add_argument("--scan-enable-at-flops", action="store_true",
-                        help="hold the scan flops' SE pins at 1 in place of the scan_en port")
     parser.add_argument("--first-line", default="")
     arguments = parser.parse_args()
 
@@ -96,10 +81,7 @@ def main():
             sys.exit(f"flatten_sdc: no reference_pin in {arguments.reference_from}")
 
     lines = [arguments.first_line] if arguments.first_line else []
-    flatten(arguments.sdc, arguments.no_driving_cell, reference_pin, arguments.built_tree, lines, reference_notes,
-            arguments.scan_enable_at_flops)
-    if arguments.scan_enable_at_flops and not flop_enables_done:
-        sys.exit(f"flatten_sdc: {arguments.sdc} does not hold scan_en at 1")
+    flatten(arguments.sdc, arguments.no_driving_cell, reference_pin, arguments.built_tree, lines, reference_notes)
     if arguments.built_tree and not any(line.startswith("set_propagated_clock") for line in lines):
         sys.exit(f"flatten_sdc: {arguments.sdc} has no clock_tree_built block to open")
     squeezed = []
