@@ -28,8 +28,6 @@ file                                     contents
 ``maardu_ecmp_{ss,tt,ff}.spef``          parasitics
 ``func.sdc``, ``shift.sdc``              the constraints of both modes, each in one file
 ``pin_order.csv``                        every signal port with its side, layer, place and lane
-``shift_flop_enables.sdc``               ``shift.sdc`` with the scan flops' ``SE`` pins held at 1
-                                         in place of the ``scan_en`` port (see Scan)
 =======================================  ========================================================
 
 The pin order and the two SDC files are also committed under ``handoff/``,
@@ -37,10 +35,11 @@ and sign-off checks that they equal the ones just built. ``make check-views``
 checks that the LEF, the netlist, the six models and the pin order list the
 same ports with the same directions and widths, that every LEF pin lies on
 the side, layer and place of the pin order, that ``clk`` is the LEF's clock
-pin, that the GDS outline layer is the LEF's outline and that each model's
-area is the outline's area. ``make check-views-wrong`` shows it failing on a
-moved pin, a renamed pin, a clock pin marked as a signal and a model with the
-cells' area, and the GDS step failing on a shape drawn in the notch.
+pin, that the GDS outline layer is the LEF's outline, that each model's
+area is the outline's area and that each model has its supply pins (see
+Supply). ``make check-views-wrong`` shows it failing on a moved pin, a renamed
+pin, a clock pin marked as a signal, a model with the cells' area and a model
+without supply pins, and the GDS step failing on a shape drawn in the notch.
 
 Each model gives the block the area of its L-shaped outline, 83,879.775 um2.
 For the outputs, the model writer gives each clock-to-output arc twice. The
@@ -204,6 +203,20 @@ block alone; in the chip's hierarchy the chip grid's own drop adds to it, so
 the block's share must be agreed with the chip's budget. Against the SS supply
 of 0.63 V the same 18.4 mV is 2.92%.
 
+Every timing model has ``pg_pin`` groups for ``VDD`` (``primary_power``) and
+``VSS`` (``primary_ground``), and every signal pin names them as its
+``related_power_pin`` and ``related_ground_pin``. The library's
+``voltage_map`` gives ``VSS`` 0 V and ``VDD`` the supply of the kit's cell
+libraries at that corner:
+
+======  ===========
+corner  ``VDD``
+======  ===========
+SS      0.63 V
+TT      0.70 V
+FF      0.77 V
+======  ===========
+
 Connections
 -----------
 
@@ -241,21 +254,24 @@ to ``scan_out[23:0]``. They shift at 100 MHz with ``scan_en`` high, which also
 opens the clock gates. The shift mode's constraints are in ``shift.sdc``, and
 its models are ``maardu_ecmp_shift_{ss,tt,ff}.lib``.
 
-``scan_en`` is held by case analysis in both modes, at 0 in functional mode
-and at 1 in shift mode, so no model has an arc for it and no sign-off run
-timed a change of it.
+In functional mode ``scan_en`` is held at 0 by case analysis, so the
+functional models have no arc for it. In shift mode it is a tester input
+with the budget of every other port. It may change from 0 to 3 ns after the
+mean clock arrival at the registers (input delay ``-min 0`` and ``-max 3000``
+from the reference register). Its tree to the ``SE`` pins of the scan flops
+and of the 76 clock gates (``ICGx1_ASAP7_75t_*``) is timed for setup and hold,
+and the shift models carry its setup and hold arcs to ``clk``.
 
-``scan_en`` also drives the ``SE`` pins of the 76 clock gates
-(``ICGx1_ASAP7_75t_*``). OpenSTA takes a gate whose ``SE`` is held at 1 as
-passing no rising edge. An OpenSTA session on the r21 views with
-``shift.sdc`` left 15,644 of the 22,209 clock sinks without a rising clock
-and found no path from ``scan_in`` or to ``scan_out``. The place-and-route tool's timer, which wrote the shift
-models, and sign-off both time the gates as open. For OpenSTA, read
-``shift_flop_enables.sdc`` from ``make handoff`` instead: it holds the scan
-flops' ``SE`` pins at 1 and leaves the gates' enables free, so every register
-is clocked and the scan paths are timed, with the gates' enable checks
-added. The tester must change ``scan_en`` only while ``clk``
-is stopped, or leave it a whole shift cycle to settle before the next edge.
+OpenSTA with ``shift.sdc`` alone clocks every one of the 22,209 clock sinks
+and leaves no endpoint unconstrained, at SS and at FF, and it times the paths
+from every ``scan_in`` and to every ``scan_out`` (``make check-shift-sdc``).
+It also reads one hold miss on ``scan_en``. The ``SE`` pin of
+``g_lane[0].u_lane.shifted_h3[69]$_DFF_P_`` hangs on the enable tree's first
+leaf buffer and misses hold by 37.0 ps at SS and 24.4 ps at FF. The layout's
+hold repair ran with ``scan_en`` held at 0, so this path was never repaired,
+and the release 1.0 sign-off timed shift mode with ``scan_en`` held at 1.
+Until the layout is repaired, the tester must keep ``scan_en`` stable for at
+least 37 ps after the reference register's early clock arrival.
 
 Figures from typical SRAM views
 -------------------------------

@@ -120,20 +120,23 @@ specification's ceiling is 105,300 um2):
 | GDS, the merged layout that sign-off judged, its outline layer drawn L-shaped | `maardu_ecmp.gds` |
 | final netlist, and the netlist with supply pins and every instance (taps and fillers too) | `maardu_ecmp.v`, `maardu_ecmp_pg.v` |
 | abstract: pins on their layers, supply pins on M7, M1 to M7 obstructions following the L-shaped outline | `maardu_ecmp.lef` |
-| timing models at SS, TT and FF, one session each, without the SDC's driving cell, functional and shift mode | `maardu_ecmp_{ss,tt,ff}.lib`, `maardu_ecmp_shift_{ss,tt,ff}.lib` |
+| timing models at SS, TT and FF, one session each, without the SDC's driving cell, functional and shift mode, with `VDD` and `VSS` supply pins related to every signal pin | `maardu_ecmp_{ss,tt,ff}.lib`, `maardu_ecmp_shift_{ss,tt,ff}.lib` |
 | parasitics per corner (one set of extraction rules in the kit, so three copies) | `maardu_ecmp_{ss,tt,ff}.spef` |
-| constraints of both modes, each in one file, with a propagated clock; shift mode also with the scan flops' enables held, for OpenSTA | `func.sdc`, `shift.sdc`, `shift_flop_enables.sdc` |
+| constraints of both modes, each in one file, with a propagated clock | `func.sdc`, `shift.sdc` |
 | pin order: every port with side, layer, place and lane | `pin_order.csv` |
 
 The pin order and the SDC files are committed under `handoff/` and sign-off
 holds them to the ones just built. `make check-views` checks that the views
 agree: the same ports, directions and widths in LEF, netlist, the six models
 and the pin order, every pin on its side, layer and place, `clk` as the LEF's
-clock pin, the GDS outline equal to the LEF's and each model's area equal to
-the outline's. `make check-views-wrong` shows the check failing on a moved
-pin, a renamed pin, a clock pin marked as a signal and a model with the cells'
-area, and the GDS step failing on a shape in the notch. The integrator's notes
-are [doc/integration.rst](doc/integration.rst).
+clock pin, the GDS outline equal to the LEF's, each model's area equal to
+the outline's and each model's supply pins. `make check-views-wrong` shows the
+check failing on a moved pin, a renamed pin, a clock pin marked as a signal, a
+model with the cells' area and a model without supply pins, and the GDS step
+failing on a shape in the notch. `make check-shift-sdc` times `shift.sdc` alone
+in OpenSTA at SS and FF and fails on an unclocked register or an unconstrained
+endpoint; `make check-shift-sdc-wrong` shows it failing with `scan_en` held at
+1 again. The integrator's notes are [doc/integration.rst](doc/integration.rst).
 
 ## Closed and open
 
@@ -184,17 +187,14 @@ Open in the hand-off, each written in the integration notes:
   22 nm (measured by `make handoff` on the final GDS), while the LEF stops at
   the outline. Curing it needs the rows inset from the die edge, which moves
   every placement; it was not attempted for this release.
-- **scan_en is untimed.** It is held by case analysis in both modes, so no
-  model has an arc for it; it must change only with the clock stopped or a
-  whole shift cycle ahead of the next edge.
-- **OpenSTA and shift mode.** With `scan_en` held at 1, OpenSTA passes no
-  rising edge through the clock gates, so `shift.sdc` leaves most registers
-  unclocked there; `make handoff` also writes `shift_flop_enables.sdc`, with
-  which OpenSTA times the scan paths.
-- The models name no related supply pin for their signal pins, and the SPEF
-  files are one extraction under three names (the kit has one rule set).
-- The fast-corner sessions read the kit's SIMPLE RVT FF library in two
-  versions; the netlist uses no RVT cell, so no arc depends on it.
+- **scan_en hold in shift mode.** Shift mode now times `scan_en` as a tester
+  input (0 to 3 ns from the mean clock arrival). OpenSTA reads one hold miss
+  on it, at the `SE` pin of `g_lane[0].u_lane.shifted_h3[69]$_DFF_P_`, by
+  37.0 ps at SS and 24.4 ps at FF. The layout's hold repair ran with
+  `scan_en` held, and no sign-off run has timed shift mode since the change,
+  so the miss needs a hold repair of the layout and a new sign-off slack run.
+- The SPEF files are one extraction under three names (the kit has one rule
+  set).
 
 ## Building and testing
 
