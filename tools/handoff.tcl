@@ -29,35 +29,12 @@ if {$corner eq "ss" && $mode eq "func"} {
   write_verilog -include_pwr_gnd $handoff_dir/${design}_pg.v
 }
 
-# Cell views of the corner
+# Cell views of the corner, the layout stages' own lists; the SRAM macros have one typical
+# view at every corner
 switch $corner {
   ss { read_slow_views }
-  ff {
-    # Two files match the kit's SIMPLE RVT FF name, and the one dated 211120 is a link to
-    # 250407, so the newest file of each group is read to load that library once.
-    foreach flavor {LVT SLVT RVT} {
-      foreach group {AO INVBUF OA SIMPLE} {
-        set found [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_FF_nldm_*.lib.gz]
-        read_liberty [lindex [lsort -decreasing $found] 0]
-      }
-      read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_FF_nldm_2*.lib]
-    }
-    read_liberty $platform_dir/lib/NLDM/$member_macro.lib
-    read_liberty $platform_dir/lib/NLDM/$group_macro.lib
-  }
-  tt {
-    # The kit's TT views for the cells; the SRAM macros have one typical view at every corner.
-    foreach flavor {LVT SLVT RVT} {
-      foreach group {AO INVBUF OA SIMPLE} {
-        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_TT_nldm_*.lib.gz] {
-          read_liberty $lib
-        }
-      }
-      read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_2*.lib]
-    }
-    read_liberty $platform_dir/lib/NLDM/$member_macro.lib
-    read_liberty $platform_dir/lib/NLDM/$group_macro.lib
-  }
+  tt { read_typical_views }
+  ff { read_fast_views }
   default {
     puts stderr "handoff: no corner $corner"
     exit 1
