@@ -89,6 +89,8 @@ set spine_bottom $block_height
 set spine_top [to_nanometres [expr {$die_height - $notch_height}]]
 set north_bottom [to_nanometres [expr {$die_height - $block_height}]]
 set islands_area [expr {($south_pair_columns + $north_pair_columns) * $island_width * $island_height}]
+set inset_x [snap_up $edge_margin $site_width]
+set inset_y [snap_up $edge_margin $row_height]
 
 # Width from the west band, which takes up what the cells need
 proc outline_width {band} {
@@ -97,10 +99,15 @@ proc outline_width {band} {
 }
 proc free_area {band} {
   global die_height notch_height notch_width_share south_width north_width block_height islands_area band_pin_halo
+  global inset_x inset_y spine_top
   set width [outline_width $band]
   set north_keepout [expr {(1.0 - $notch_width_share) * $width - $band + $band_pin_halo}]
+  set south_edge [expr {$width - $south_width}]
+  set north_edge [expr {$band - $band_pin_halo}]
+  set notch_edge [expr {$notch_width_share * $width}]
+  set edge_strips [expr {$inset_y * ($south_edge + $north_edge + $notch_edge) + $inset_x * ($die_height + $spine_top)}]
   return [expr {$width * $die_height - $notch_width_share * $width * $notch_height \
-    - ($south_width + $north_keepout) * $block_height + $islands_area}]
+    - ($south_width + $north_keepout) * $block_height + $islands_area - $edge_strips}]
 }
 set low $band_width_min
 set high 1000.0
@@ -149,10 +156,13 @@ report_size [format "notch %.3f x %.3f um from (%.3f, %.3f), %.1f%% x %.1f%%" \
   [expr {100 * $notch_width / $die_width}] [expr {100 * $notch_height / $die_height}]]
 report_size [format "spine y %.3f to %.3f um (%.3f high); gap between north block and notch %.3f um" \
   $spine_bottom $spine_top [expr {$spine_top - $spine_bottom}] [expr {$notch_left - $band - $north_width}]]
+report_size [format "rows in from every edge, the notch's too, by %.3f um across and %.3f um up and down (margin %.3f um)" \
+  $inset_x $inset_y $edge_margin]
 
 # Die and rows
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site_name
+  -core_area [list $inset_x $inset_y [to_nanometres [expr {$die_width - $inset_x}]] [to_nanometres [expr {$die_height - $inset_y}]]] \
+  -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 # The north block's keep-out runs on to the notch: a strip of a few microns between them
@@ -196,9 +206,9 @@ proc subtract_interval {pieces cut_low cut_high} {
   return $result
 }
 
-# The row just under the notch would put half its top rail inside the notch, where the
-# obstruction cuts it off the grid, so that row stops at the notch's west edge too.
-set notch_for_rows [list $notch_left [expr {$spine_top - $rail_width}] $die_width $die_height]
+# Rows keep the margin from the notch's edges as from the outer ones, so the row just under
+# the notch stops short of its west edge.
+set notch_for_rows [list [expr {$notch_left - $inset_x}] [expr {$spine_top - $inset_y}] $die_width $die_height]
 set row_area 0.0
 set row_count 0
 foreach row [$block getRows] {
@@ -206,7 +216,7 @@ foreach row [$block getRows] {
   set row_bottom [expr {[$box yMin] / double($dbu)}]
   set row_top [expr {[$box yMax] / double($dbu)}]
   set orient [$row getOrient]
-  set pieces [list [list 0.0 $die_width]]
+  set pieces [list [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]]
   foreach area [list $south_block $north_block $notch_for_rows] {
     lassign $area left bottom right top
     if {$row_top > $bottom + 1e-6 && $row_bottom < $top - 1e-6} {
@@ -286,7 +296,7 @@ set outline [open $build_dir/outline.tcl w]
 puts $outline "# Written by flow/1_floorplan.tcl"
 foreach name {band die_width die_height notch_left spine_bottom spine_top north_bottom block_height
               macro_width tier_height tier_gap group_height pair_width channel_width column_left
-              south_tier_bottom north_tier_bottom islands cell_area planned_area row_area} {
+              south_tier_bottom north_tier_bottom islands inset_x inset_y cell_area planned_area row_area} {
   puts $outline [list set $name [set $name]]
 }
 close $outline

@@ -8,6 +8,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The grid spans the core, which stands in from the outline by the margin, so the straps and
+# their vias end inside it. The tool counts offsets from the core's corner.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
 # A set of M5 straps runs down the middle of every channel, so each island's rails reach
 # both nets. The other sets fall at a quarter pair apart, over the macros' M4 supply rails.
 set channel_middle [expr {[lindex $column_left 0] + $macro_width + $channel_width / 2}]
@@ -28,15 +35,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $m5_pitch -offset $m5_offset
+  -pitch $m5_pitch -offset [expr {$m5_offset - $core_left}]
 # One more M5 pair near the west edge: the rails of the cells between the header pins and
 # the first set ran 9 um to a strap, and the static drop there reached 3.85% (run r14).
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch $die_width -offset $m5_west_strap_offset -number_of_straps 1
+  -pitch $die_width -offset [expr {$m5_west_strap_offset - $core_left}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_strap_offset
+  -pitch $m6_strap_pitch -offset [expr {$m6_strap_offset - $core_bottom}]
+# The M7 straps are the supply pins, so they alone run on to the south and north edges.
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_pitch -offset $m7_offset
+  -pitch $m7_pitch -offset [expr {$m7_offset - $core_left}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

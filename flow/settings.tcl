@@ -61,6 +61,12 @@ set tiers 2
 # both (32 spacing faults, all at such corners). The gap is a whole number of M4 tracks, and
 # half of it parts the two group macros of a tier.
 set tier_gap 0.96
+# Rows, rails and straps stand clear of every edge of the outline, the notch's two included,
+# so that a neighbour abutted there meets none of the block's shapes. Past a row's top and
+# bottom edge the kit's cells draw their front-end layers 22 nm, the rails 9 nm and the strap
+# vias on the rails up to 23 nm (r21's GDS). The floorplan rounds these 23 nm up to one site
+# (0.054 um) across and one row (0.270 um) up and down.
+set edge_margin 0.023
 
 # Cells that the netlist does not hold yet. The scan swap is counted exactly from the
 # flop masters. Tree, repair and hold buffers took 25.8% of the scan netlist's cell area in
