@@ -83,8 +83,8 @@ routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
 # The project's own checks on the final layout and netlist, each seen to fail on a bad input,
 # with the unit testbenches and the runs at other lane counts
-OWN_CHECKS := unit lanes check-floorplan-routed check-floorplan-notch-wire scan-shift scan-shift-wrong \
-              xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
+OWN_CHECKS := unit lanes check-floorplan-routed check-floorplan-notch-wire check-gds-outline check-gds-outline-wrong \
+              scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
               bank-group-table latency latency-wrong equiv-synth equiv-wrong hold-buffers
 
 own-checks: $(FLOW_BUILD)/final.odb

@@ -13,6 +13,7 @@ import sys
 import klayout.db as db
 
 from block_outline import read_outline
+from check_gds_outline import reach_past_outline
 
 
 def main():
@@ -66,24 +67,10 @@ def main():
             sys.exit(f"gds_outline: layer {info} draws {found.area() * layout.dbu ** 2:.4f} um2 in the notch, "
                      f"from ({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f})")
 
-    # Shapes past the outer edges: how far each layer reaches, for the integration notes
-    margin = width + height
-    frame = [db.Box(point(-margin, -margin), point(width + margin, 0)),
-             db.Box(point(-margin, height), point(notch_left, height + margin)),
-             db.Box(point(-margin, 0), point(0, height)),
-             db.Box(point(width, 0), point(width + margin, notch_bottom))]
-    for index in layout.layer_indexes():
-        if index == layer:
-            continue
-        beyond = db.Region()
-        for box in frame:
-            beyond += db.Region(top.begin_shapes_rec_overlapping(index, box)) & db.Region(box)
-        beyond.merge()
-        if beyond.count():
-            reach = max(min(polygon.bbox().width(), polygon.bbox().height()) for polygon in beyond.each())
-            extent = beyond.bbox()
-            print(f"gds_outline: layer {layout.get_info(index)} reaches {reach * layout.dbu:.3f} um past the outline "
-                  f"with {beyond.count()} shapes, within x {extent.left * layout.dbu:.3f} to {extent.right * layout.dbu:.3f} um")
+    # How far each layer reaches past the outline, for the integration notes
+    for info, reach, count, _ in reach_past_outline(layout, (width, height, notch_left, notch_bottom), skip={(number, datatype)}):
+        if count:
+            print(f"gds_outline: layer {info} reaches {reach:.3f} um past the outline with {count} shapes")
 
     # No time stamps, so that the same layout gives the same file
     arguments.output.parent.mkdir(parents=True, exist_ok=True)

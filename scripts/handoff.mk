@@ -111,3 +111,22 @@ check-views-wrong:
 	  cat $(WRONG_VIEWS_DIR)/in_notch.log; echo "check-views-wrong in_notch: the GDS outline step failed, as it must"; \
 	fi; \
 	exit $$status
+
+# Nothing of the final GDS past the outline but pin shapes, and the same check on a copy with
+# one M5 shape moved 50 nm past the south edge
+PAST_EDGE_GDS := build/checks/cases/past_edge.gds
+
+.PHONY: check-gds-outline check-gds-outline-wrong
+check-gds-outline:
+	$(HANDOFF_PYTHON) scripts/check_gds_outline.py $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/outline.tcl
+
+check-gds-outline-wrong:
+	@mkdir -p $(dir $(PAST_EDGE_GDS))
+	$(HANDOFF_PYTHON) tests/cases/gds_past_edge.py $(FLOW_BUILD)/final.gds $(PAST_EDGE_GDS)
+	@if $(HANDOFF_PYTHON) scripts/check_gds_outline.py $(PAST_EDGE_GDS) $(FLOW_BUILD)/outline.tcl > $(PAST_EDGE_GDS:.gds=.log) 2>&1; then \
+	  echo "check-gds-outline-wrong: the check passed a shape past the south edge"; exit 1; \
+	elif ! grep -q '^FAIL  layer 50/0: 0.050 um past the outline' $(PAST_EDGE_GDS:.gds=.log); then \
+	  tail -5 $(PAST_EDGE_GDS:.gds=.log); echo "check-gds-outline-wrong: the check failed, but not on that shape"; exit 1; \
+	else \
+	  grep '^FAIL' $(PAST_EDGE_GDS:.gds=.log); echo "check-gds-outline-wrong: the check failed, as it must"; \
+	fi
