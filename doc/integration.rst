@@ -68,16 +68,18 @@ stack must be placed there by hand.
 
 M8 and M9 are free over the whole block for the chip grid.
 
-Some shapes reach up to 23 nm past the south and north edges, while the LEF
-stops at the outline. ``make handoff`` measures them on the final GDS. The
-M1 and M2 rails of the edge rows in the west band reach 9 nm past (half
-their width), as do the ends of the M7 straps and the V1 cuts on those
-rails. The M3 to M5 strap vias in the west band reach up to 23 nm past, and
-the edge rows' cells draw their front-end layers up to 22 nm past. A
-neighbour placed flush against the south or north edge must therefore keep
-its own shapes 23 nm clear of the edge, or abut with rails on the same
-pitch and nets. Nothing reaches past the west or east edge, and nothing is
-drawn in the notch.
+Every shape of the block lies inside the outline. The signal pins lie on the
+boundary (see Pins), and the M7 supply straps run to the south and north edges
+(see Supply). Everything else stands in from the edges, the notch's two
+included. The standard cell rows keep 0.054 um (one site) from the west and
+east edges and from the notch's west edge, and 0.270 um (one row) from the
+south and north edges and from the notch's south edge. The rails, the M5 and
+M6 straps and the grid's vias stop at least as far from the edges, and the
+cells draw no layer more than 22 nm past their row. Within 23 nm of the
+outline the final GDS holds only the pins and the metal under them, so a
+neighbour abutted at any edge meets only the pins that the abstract shows.
+``make check-gds-outline`` measures on the final GDS how far each layer
+reaches past the outline and fails on any shape past it but a pin shape.
 
 Pins
 ----

@@ -495,11 +495,22 @@ the clock pin mid-spine between lane 1's and lane 2's results. Configuration,
 reset and scan pins sit on the south edge. Signals use M1 to M7, since M8 and
 M9 belong to the chip grid.
 
+Every shape of the block lies inside its outline, so that a neighbour can abut
+any edge. Pins lie on the boundary, and the rows stand in from every edge, the
+notch's two included. The kit's cells draw their front-end layers 22 nm past a
+row's top and bottom edges, the M1 and M2 rails reach 9 nm past (half their
+width), and the vias from the rails up to the M5 straps up to 23 nm (the GDS
+of run r21). The margin is therefore 23 nm, rounded up to the site and row
+grid: one site (0.054 um) from the west, east and notch west edges, and one
+row (0.270 um) from the south, north and notch south edges. The power straps
+and their vias end inside the same margin. Only the M7 straps, which are the
+block's supply pins, run on to the south and north edges.
+
 The die is computed by the floorplan script from the macro rows and the
 measured cell area, so that the placed cells fill 62% of the area left by the
-macros, halos, channels, rings and notch. The plan's estimate was about 23,100
-um2 of free area for 14,300 um2 of cells. The run records give the measured
-outline.
+macros, halos, channels, rings, notch and edge margin. The plan's estimate was
+about 23,100 um2 of free area for 14,300 um2 of cells. The run records give the
+measured outline.
 
 Clocking and power
 ------------------

@@ -178,12 +178,6 @@ Still open, each with its attempts in the records:
 
 Open in the hand-off, each written in the integration notes:
 
-- **Shapes past the south and north edges.** The edge rows' M1 and M2 rails,
-  the M7 strap ends and V1 cuts reach 9 nm past the outline, the west band's
-  M3 to M5 strap vias up to 23 nm and the edge cells' front-end layers up to
-  22 nm (measured by `make handoff` on the final GDS), while the LEF stops at
-  the outline. Curing it needs the rows inset from the die edge, which moves
-  every placement; it was not attempted for this release.
 - **scan_en is untimed.** It is held by case analysis in both modes, so no
   model has an arc for it; it must change only with the clock stopped or a
   whole shift cycle ahead of the next edge.
