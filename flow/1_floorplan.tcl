@@ -102,6 +102,7 @@ proc free_area {band} {
   global inset_x inset_y spine_top
   set width [outline_width $band]
   set north_keepout [expr {(1.0 - $notch_width_share) * $width - $band + $band_pin_halo}]
+  # Edges that have rows lose a strip of the inset's depth; south and north, only outside the blocks
   set south_edge [expr {$width - $south_width}]
   set north_edge [expr {$band - $band_pin_halo}]
   set notch_edge [expr {$notch_width_share * $width}]

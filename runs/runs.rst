@@ -10,7 +10,8 @@ routing, as the column says; hold is at the slow corner in the flow, and the
 sign-off runs add the fast one. Overflow is of the last global route, DRC the
 detailed router's count. Area is the standard-cell area; utilization is of
 the free area. Each run's record is the file of its name; r16's record also
-holds the trials behind it, and r17 to r21 share ``r17-hold-missed-only.rst``.
+holds the trials behind it, r17 to r21 share ``r17-hold-missed-only.rst``, and
+r22's is ``r22-outline-inset.rst``.
 
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 run  stage      change                  WNS (ps)      TNS (ns)  hold     overflow    DRC      area (um2)      cells, flops
@@ -36,6 +37,7 @@ r18  final      RTL without constants   +29.1 (ext)   0         +13.9    19 edge
 r19  final      outline for 15% growth  +33.3 (ext)   0         +6.5     26 edges    0        16,028 (60.9%)  98,981, 22,169
 r20  final      scan_out buffer         +27.2 (ext)   0         +4.3     20 edges    0        15,956 (60.7%)  97,457, 22,169
 r21  final      inputs tapped to mean   +16.2 (ext)   0         +6.1     19 edges    0        15,910 (60.5%)  95,951, 22,169
+r22  final      rows in from the edges  +19.2 (ext)   0         +16.2    12 edges    0        16,121 (61.2%)  96,263, 22,169
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
