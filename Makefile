@@ -17,6 +17,8 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
 # Cores of a whole sign-off run, pinned so that runs repeat
 SIGNOFF_JOBS   ?= 8
+# --record on the run that makes a release writes runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
 .PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff release
@@ -101,7 +103,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff check-views check-views-wrong check-shift-sdc check-shift-sdc-wrong || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The release bars on what make signoff built; an open item fails. It reads the layout and

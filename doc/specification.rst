@@ -546,9 +546,20 @@ Once the tree is built, each scan chain is put in the order of its clock leaves,
 keeping its flops, so that a shift step crosses from one leaf to another only
 where the chain moves on (about 1,500 such steps in all, against about 10,000
 when stitched by location alone, run r21). The scan enable's buffer tree is built on the
-timing-driven placement. Hold is repaired at the slow corner on the global routes
-and at the fast corner on the extracted routed design, only where an end misses
-its margin, with the kit's hold delay cells.
+timing-driven placement.
+
+Hold is repaired with the kit's hold delay cells, only where an end misses its
+margin: at SS on the global routes, then on the extracted routed design at SS,
+FF and TT in turn, each in a session that loads that corner's views alone.
+Sign-off asks for 5 ps of hold at every corner and the routed repairs aim at
+8 ps, because the rerouting and repairs after each of them took up to 2 ps off
+it (run r24). ``scan_en``'s case analysis is lifted for these repairs. Shift
+mode times ``scan_en`` with the same early edge as the functional mode's test
+budget, 0 ps from the mean arrival, so the same repairs cover the enable tree
+and the scan paths. The routed design is extracted by the open extractor with
+the kit's rules and via resistances, as sign-off extracts it. The router's own
+extractor read about 10% less capacitance on the clock nets, and hold 4.7 ps
+better than sign-off at FF on the same layout (run r21).
 
 At SS, 0.63 V and 100 C, with 5% derates, 10% on the typical-only SRAM views and
 20 ps of setup uncertainty, a cycle leaves about 600 ps. Header inputs arrive

@@ -25,43 +25,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lane branches. Every clock gate of a lane takes its clock from one buffer of its own, so that
-# adjacent stages share the tree down to that buffer. Hung where the tree builder put them, the
-# gates of adjacent stages parted as early as 159 ps into a 445 ps tree at SS, and on-chip
-# variation charged the rest of both paths to hold (run r21).
-set lane_gates [dict create]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^g_lane\\\[(\d+)\\\]} [$inst getName] -> lane]} {
-    dict lappend lane_gates $lane $inst
-  }
-}
-set lane_buffer_master [[ord::get_db] findMaster $lane_clock_buffer]
-set clock_net [[$block findBTerm clk] getNet]
-dict for {lane gates} $lane_gates {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach gate $gates {
-    set box [$gate getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set buffer [odb::dbInst_create $block $lane_buffer_master lane_clock_$lane]
-  $buffer setLocation [expr {round($sum_x / [llength $gates])}] [expr {round($sum_y / [llength $gates])}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block lane_clock_${lane}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  foreach gate $gates {
-    set pin [$gate findITerm CLK]
-    $pin disconnect
-    $pin connect $net
-  }
-  set_dont_touch [get_cells lane_clock_$lane]
-  puts "lane $lane: [llength $gates] clock gates on lane_clock_$lane"
-}
-detailed_placement
-
 # Register tree
 set cts_options {}
 if {[info exists ::pnr_cts_options]} {

@@ -80,11 +80,11 @@ set edge_margin 0.023
 
 # Cells that the netlist does not hold yet. The scan swap is counted exactly from the
 # flop masters. Tree, repair and hold buffers took 25.8% of the scan netlist's cell area in
-# run r13, mostly hold buffers on the paths from the inputs. With the input registers
-# clocked ahead, the chains in leaf order and the hold delay cells, they took 14.4% in
-# run r17, so the band is sized for 15%.
+# run r13 and 14.4% in r17, but only 12.0% in r21, which left 60.5% of the free area used.
+# With hold repaired on extracted routes at three corners they took 13.8% in run r23, so
+# the band is sized for 14% (13.3% in r24, the released layout: 61.7% used).
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set tree_and_repair_allowance 0.15
+set tree_and_repair_allowance 0.14
 
 # Macros
 # Member table bank groups by south pair column, west to east, and the north block's columns.

@@ -7,7 +7,6 @@ set cts_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_sink_cluster_size 32
 set cts_sink_cluster_diameter 30
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set lane_clock_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_advance_near 40
 set sram_clock_advance_far 60
@@ -23,9 +22,8 @@ set input_register_advance 0
 # Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
 set hold_margin 0
 # On the routed design, at SS, FF and TT in turn, each in a session of its own. Sign-off asks
-# for 5 ps at every corner. The later stages took up to 0.8 ps off the first repairs' margin
-# (trials on r21's placement), so the margin is 2 ps over.
-set routed_hold_margin 7
+# for 5 ps at every corner, and the later stages took up to 2 ps off the margin (run r24).
+set routed_hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
   set options {}
