@@ -5,8 +5,8 @@ Maardu-ECMP integration notes
 between the header parser and the rewrite stage. It is a flat hard block in
 ASAP7 with a notch in its north-east corner, so that the neighbouring meter
 block's SRAM stack can sit there. The figures below are read from the final
-layout of run r21, which was built from commit 985b639 and rebuilt byte for
-byte by ``make signoff`` from a clean clone for release 1.0.
+layout of release 1.1 (run r24), as ``make signoff`` built it from a clean
+clone.
 
 Views
 -----
@@ -41,7 +41,7 @@ Supply). ``make check-views-wrong`` shows it failing on a moved pin, a renamed
 pin, a clock pin marked as a signal, a model with the cells' area and a model
 without supply pins, and the GDS step failing on a shape drawn in the notch.
 
-Each model gives the block the area of its L-shaped outline, 83,879.775 um2.
+Each model gives the block the area of its L-shaped outline, 83,763.441 um2.
 For the outputs, the model writer gives each clock-to-output arc twice. The
 first copy, marked ``sdf_cond : "1'b1"``, holds the early times and the
 second the late ones, so a hold analysis takes the smaller of the two.
@@ -55,8 +55,8 @@ extraction under three names.
 Outline and notch
 -----------------
 
-The block is 268.272 um wide and 381.24 um high. The notch spans x 160.974 to
-268.272 um and y 209.79 to 381.24 um (107.298 by 171.45 um). It is outside the
+The block is 267.894 um wide and 381.24 um high. The notch spans x 160.758 to
+267.894 um and y 209.79 to 381.24 um (107.136 by 171.45 um). It is outside the
 block: nothing of the block is drawn there, on any layer but the outline
 layer, which the hand-off GDS draws as the L-shaped outline. The abstract's SIZE
 is the full rectangle, since LEF allows no other, but its obstructions on M1
@@ -96,9 +96,9 @@ ports                     edge   layers   place
 ``hdr_*``, lane 3         west   M4, M6   y 286.00 to 380.17 um
 ``res_*``, lanes 0 to 3   east   M4, M6   y 172.52 to 208.72 um, below the notch
 ``clk``                   east   M6       y 190.61 um, in the middle of the spine
-``cfg_in_*``,             south  M3       x 1.13 to 34.10 um
+``cfg_in_*``,             south  M3       x 1.13 to 33.85 um
 ``cfg_out_*``
-``rst_n``, ``scan_*``     south  M3       x 34.35 to 46.52 um
+``rst_n``, ``scan_*``     south  M3       x 34.07 to 46.13 um
 ========================  =====  =======  ===========================================
 
 ``pin_order.csv`` gives the place and layer of each of the 2609 ports: the
@@ -136,17 +136,18 @@ An output budget is the time left to the receiver before the next edge. In
 functional mode ``scan_en`` must be low. The hand-off SDC files name one
 register as the reference pin of every budget, so that a flat chip timing
 run sees the same budgets. It is the register whose clock arrival lies
-nearest the mean at every corner (``g_lane[1].u_lane.bytes_h2[320]$_DFF_P_``),
-0.2 ps after the mean at SS, 0.1 ps after at TT and 0.1 ps before at FF, as
-``make handoff`` reads it on the r21 layout.
+nearest the mean at every corner (``g_lane[3].u_lane.destination_h0[120]$_DFF_P_``),
+0.1 ps after the mean at SS, 0.1 ps before at TT and 0.1 ps after at FF, as
+``make handoff`` reads it on the final layout.
 
 Note that a timing engine counts a ``-reference_pin`` budget from that
 register's late clock arrival in a setup check and from its early arrival in
 a hold check, both with the SDC's derates. Sign-off's timing reads the same
-form of the SDC. With the SDC's driver on ``clk``, an STA session on the r21 views at SS
-read the reference register's late arrival as 436.2 ps and its early arrival
-as 372.4 ps, against a mean of 404.1 ps. So an input's setup budget starts
-about 32 ps after the mean arrival, and its hold budget about 32 ps before it.
+form of the SDC. So an input's setup budget starts after the mean arrival,
+and its hold budget before it, each by the derates on the reference
+register's clock path. With the SDC's driver on ``clk`` that was about 32 ps
+each way at SS on release 1.0's layout (late arrival 436.2 ps, early 372.4 ps,
+mean 404.1 ps), whose tree had about the same insertion.
 
 Clock latency
 -------------
@@ -154,21 +155,21 @@ Clock latency
 The chip clock tree should deliver ``clk`` to the pin so that the block's
 register arrival lines up with the parser's and the rewrite stage's registers.
 The latencies below run from the ``clk`` pin to the register clock pins,
-midway between early and late with the SDC's derates, on the r21 layout and
-its extracted parasitics. Each corner was read in a session of its own by
+midway between early and late with the SDC's derates, on the final layout
+and its extracted parasitics. Each corner was read in a session of its own by
 ``make handoff``, with an ideal edge at the pin. The SDC's ``BUFx2`` driver on
-``clk`` adds about 28 ps at SS (r21 reads a mean of 404.2 ps with it).
+``clk`` adds about 28 ps at SS.
 
 ======  =====================  =================================
-corner  mean, all clock sinks  port registers (2801)
+corner  mean, all clock sinks  port registers (2800)
 ======  =====================  =================================
-SS      376.5 ps               353.8 to 396.7 ps, mean 370.1 ps
-TT      290.4 ps               272.1 to 304.1 ps, mean 285.5 ps
-FF      242.2 ps               225.4 to 253.9 ps, mean 237.9 ps
+SS      373.8 ps               361.5 to 392.6 ps, mean 370.3 ps
+TT      287.2 ps               277.2 to 301.6 ps, mean 284.2 ps
+FF      238.7 ps               229.2 to 250.9 ps, mean 236.0 ps
 ======  =====================  =================================
 
 The mean is taken over every clock sink: the 22,169 flops and the 40 SRAM
-clock pins (at SS the mean without the SRAMs is 0.1 ps later). The port
+clock pins. The port
 registers are the first register behind each input and the last ahead of
 each output. The timing models carry the same clock tree delays in
 their arcs.
@@ -189,7 +190,7 @@ Supply
 
 ``VDD`` and ``VSS`` are pins on the block's M7 straps, 0.544 um wide. There
 are 15 of each, in pairs with a pitch of 18.22 um. The first ``VDD`` strap
-starts at x 10.872 um and each ``VSS`` strap lies 1.544 um east of its
+starts at x 10.494 um and each ``VSS`` strap lies 1.544 um east of its
 ``VDD`` strap. The nine pairs west of the notch run the full height, and the
 six pairs under the notch end at y 209.72 um.
 
@@ -267,13 +268,12 @@ and the shift models carry its setup and hold arcs to ``clk``.
 OpenSTA with ``shift.sdc`` alone clocks every one of the 22,209 clock sinks
 and leaves no endpoint unconstrained, at SS and at FF, and it times the paths
 from every ``scan_in`` and to every ``scan_out`` (``make check-shift-sdc``).
-It also reads one hold miss on ``scan_en``. The ``SE`` pin of
-``g_lane[0].u_lane.shifted_h3[69]$_DFF_P_`` hangs on the enable tree's first
-leaf buffer and misses hold by 37.0 ps at SS and 24.4 ps at FF. The layout's
-hold repair ran with ``scan_en`` held at 0, so this path was never repaired,
-and the release 1.0 sign-off timed shift mode with ``scan_en`` held at 1.
-Until the layout is repaired, the tester must keep ``scan_en`` stable for at
-least 37 ps after the reference register's early clock arrival.
+The layout's hold repair lifts ``scan_en``'s case analysis, so the enable
+tree is repaired with the rest. On the final layout OpenSTA reads no hold
+miss in shift mode, the worst at 20.0 ps at SS and 6.2 ps at FF, and the
+worst setup at 2,940.5 ps at SS. Release 1.0 held ``scan_en`` at 1 in shift
+mode, and a first layout timed with it free missed hold by 37.0 ps at SS on
+one ``SE`` pin next to the enable tree's first leaf buffer.
 
 Figures from typical SRAM views
 -------------------------------

@@ -10,8 +10,11 @@ routing, as the column says; hold is at the slow corner in the flow, and the
 sign-off runs add the fast one. Overflow is of the last global route, DRC the
 detailed router's count. Area is the standard-cell area; utilization is of
 the free area. Each run's record is the file of its name; r16's record also
-holds the trials behind it, r17 to r21 share ``r17-hold-missed-only.rst``, and
-r22's is ``r22-outline-inset.rst``.
+holds the trials behind it, r17 to r21 share ``r17-hold-missed-only.rst``,
+r22's is ``r22-outline-inset.rst``, and r23 and r24 share
+``r23-hold-at-every-corner.rst`` with the trials behind them. From r23 on,
+the routed figures come from the open extractor, which reads as sign-off
+does, and hold is the worst of SS, TT and FF.
 
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 run  stage      change                  WNS (ps)      TNS (ns)  hold     overflow    DRC      area (um2)      cells, flops
@@ -38,6 +41,8 @@ r19  final      outline for 15% growth  +33.3 (ext)   0         +6.5     26 edge
 r20  final      scan_out buffer         +27.2 (ext)   0         +4.3     20 edges    0        15,956 (60.7%)  97,457, 22,169
 r21  final      inputs tapped to mean   +16.2 (ext)   0         +6.1     19 edges    0        15,910 (60.5%)  95,951, 22,169
 r22  final      rows in from the edges  +19.2 (ext)   0         +16.2    12 edges    0        16,121 (61.2%)  96,263, 22,169
+r23  final      lane branches, hold TT  -28.1 (ext)   -0.07     +4.4     20 edges    0        16,161 (61.9%)  98,572, 22,169
+r24  final      hold 8 ps at 3 corners  +11.9 (ext)   0         +6.1     22 edges    0        16,095 (61.7%)  98,489, 22,169
 ===  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,

@@ -5,7 +5,7 @@ CHECK_LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_SPEF       ?= $(FLOW_BUILD)/final.spef
 CHECK_CASES      := $(CHECK_DIR)/cases
 
-.PHONY: check-cells check-clocks bank-group-table hold-buffers check-cells-wrong check-clocks-wrong
+.PHONY: check-cells check-clocks bank-group-table hold-buffers clock-tree-report check-cells-wrong check-clocks-wrong
 
 # $(call run_check,NAME,SCRIPT,REPORT): passes only on exit 0 and a last report line "NAME: pass".
 # A missing layout or SPEF fails in the script, so a check never passes on files it did not read.
@@ -30,6 +30,10 @@ bank-group-table:
 # Hold buffers by the kind of path they sit on, and the cell area, for the run records
 hold-buffers:
 	$(call run_check,hold-buffers,hold_buffers.tcl,hold_buffers.rpt)
+
+# The clock tree by gate, and where adjacent pipeline stages part, for the run records
+clock-tree-report:
+	$(call run_check,clock-tree,clock_tree_report.tcl,clock_tree.rpt)
 
 # $(call expect_failure,CASE,SCRIPT,ENVIRONMENT,REASON): passes only when the check fails
 # and its verdict names REASON, so a crash or a missing file does not count as the failure.
