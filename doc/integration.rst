@@ -198,13 +198,13 @@ The chip grid on M8 is assumed to cross the M7 straps with one ``VDD`` strap
 every 20 um (at y = 10 + 20k um) and one ``VSS`` strap every 20 um (at
 y = 20 + 20k um). Each crossing with a strap of the same net is a feed point
 of the block's static IR drop analysis, 231 for each net. ``make
-power-sources`` writes these points from the power grid. With them, r21's
-sign-off read a static drop of 18.4 mV (2.63% of the TT supply of 0.70 V) on
-``VDD`` and 15.9 mV (2.27%) on ``VSS``, from the feed points to the cells, on
-the workload's power of 271.7 mW at TT. The specification allows 3% to the
+power-sources`` writes these points from the power grid. With them, release
+1.1's sign-off read a static drop of 17.6 mV (2.51% of the TT supply of 0.70 V)
+on ``VDD`` and 16.1 mV (2.31%) on ``VSS``, from the feed points to the cells,
+on the workload's power of 272.8 mW at TT. The specification allows 3% to the
 block alone; in the chip's hierarchy the chip grid's own drop adds to it, so
 the block's share must be agreed with the chip's budget. Against the SS supply
-of 0.63 V the same 18.4 mV is 2.92%.
+of 0.63 V the same 17.6 mV is 2.79%.
 
 Every timing model has ``pg_pin`` groups for ``VDD`` (``primary_power``) and
 ``VSS`` (``primary_ground``), and every signal pin names them as its
@@ -271,9 +271,12 @@ from every ``scan_in`` and to every ``scan_out`` (``make check-shift-sdc``).
 The layout's hold repair lifts ``scan_en``'s case analysis, so the enable
 tree is repaired with the rest. On the final layout OpenSTA reads no hold
 miss in shift mode, the worst at 20.0 ps at SS and 6.2 ps at FF, and the
-worst setup at 2,940.5 ps at SS. Release 1.0 held ``scan_en`` at 1 in shift
-mode, and a first layout timed with it free missed hold by 37.0 ps at SS on
-one ``SE`` pin next to the enable tree's first leaf buffer.
+worst setup at 2,940.5 ps at SS. That setup path ends at an ``SE`` pin that
+the enable reaches through a chain of 33 buffers, 3.9 ns after the port at SS,
+so the shift models' setup arc for ``scan_en`` is about 2.3 ns at SS.
+Release 1.0 held ``scan_en`` at 1 in shift mode, and a first layout timed with
+it free missed hold by 37.0 ps at SS on one ``SE`` pin next to the enable
+tree's first leaf buffer.
 
 Figures from typical SRAM views
 -------------------------------

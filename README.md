@@ -10,58 +10,68 @@ on an outline whose north-east corner is notched for a neighbouring block.
 
 <img src="doc/routed_layout.png" width="300" alt="Routed design: west band of lane logic, south and north macro blocks, spine between them, notch at the north-east">
 
-*The routed design of run r21 (picture made by `make readme-picture` from
+*The routed design of run r24, release 1.1 (picture made by `make readme-picture` from
 `scripts/layout_picture.tcl`). The west band holds the lanes, lane 0 at the
 south; the spine between the macro blocks holds the crossbar, bank group
 registers and configuration engine; the notch is dark.*
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is signed off.** `make signoff` from a clean clone (commit
-`92aff15` for the layout, `867d84e` from the hand-off step on) rebuilt the final
-layout of run r21 byte for byte, passed every own check and ended
-`SIGNOFF PASS maardu_ecmp: 30 passed; not applicable: frozen, antenna, levels, faults`.
-`signoff run --release` (`make release`) on that same build gave the same
-verdict under the release bars, with no check left out and every figure equal
-to the whole run's and within the bar of [runs/signoff.csv](runs/signoff.csv).
-The record is [runs/release-1.0.rst](runs/release-1.0.rst). Release 1.0 is
-commit `f9c3921`. The commits between the build and it change only the
-hand-off scripts and the documents, and the later ones only the README and
-the run records. At `f9c3921`, `make handoff` in the clean clone rebuilt every
-hand-off view byte for byte and `make check-views` passed. Figures below come from the
-release run unless the last column names another step of `make signoff`.
+| release | commit | what changed |
+|---|---|---|
+| 1.0 | `f9c3921` | first release, layout of run r21 |
+| 1.1 | `63208b5` | every shape inside the outline; `scan_en` timed in shift mode, with an arc in the shift models; hold of at least 5 ps at every corner in both modes, read as sign-off reads it; 62% of the free area used; supply pins in the models; layout of run r24 |
 
-The project's list of open items, `signoff/pending`, holds one row of its own
-(global route overflow, below), which names no sign-off check.
-The release run passed with it listed.
+**Release 1.1 is signed off.** `make signoff` from a clean clone at `63208b5`, alone on the
+machine with an empty HOME and an empty build folder, built the layout of run
+r24 (final DEF and netlist byte for byte those of the working build), passed
+the own checks 20 of 20 with each failing case failing, built the hand-off
+views (check-views passes and fails on its six bad copies), and its whole run
+with `--record` ended
+`SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
+It took 2 h 33 min, 1 h 49 min of it for the run. Its figures are committed as
+[runs/signoff.csv](runs/signoff.csv), and the record is
+[runs/release-1.1.rst](runs/release-1.1.rst). @@RELEASE@@
+
+Figures below come from the release 1.1 run unless the last column names
+another step of `make signoff`. The project's list of open items,
+`signoff/pending`, holds one row of its own (global route overflow, below),
+which names no sign-off check. Release 1.0's record is
+[runs/release-1.0.rst](runs/release-1.0.rst); `f9c3921` still builds it.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: setup and hold pass in both modes at SS, TT and FF (36 of 36 items); worst setup +19.1 ps (SS), worst hold +0.26 ps (FF) | release run |
-| setup and hold at the end of the flow | >= 0 | flow extraction at SS: setup +16.2 ps, hold +6.1 ps | r21, rebuilt by `make signoff` |
-| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis, sign-off's count (22,169 flops, 76 clock gates), and 40 macros; 95,951 standard cells after layout without taps and fillers, of which 8,604 hold buffers | synthesis, r21 |
-| utilization of the free area | 62% | 60.5% (15,910 um2 on 26,299 um2), own check | r21 |
-| outline | at most 105,300 um2 | 268.272 x 381.240 um, 102,276 um2 | r21 |
-| SLVT share | at most 28% | 7.7%, own check | r21 |
-| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops; shift simulation through every chain passes | r21 |
-| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r21 |
-| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r21 |
-| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | release run |
-| routing | clean, M1 to M7 only | 0 router violations counted (the router's log names one M2 end-of-line keep-out marker that it does not count); sign-off routing and drc pass (the deck on 211 of the die's 1,053 windows, drawn at random); lvs passes, with the GDS's metal and vias traced to every pin, since the kit has no LVS deck and no device is extracted | release run |
-| static IR drop | within 3% per rail | 2.63% on VDD (18.4 mV of 0.70 V at TT, at (45.4, 237.9) um), 2.27% on VSS; 18.4 mV is 2.92% of the SS supply | release run |
-| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 25.9 ps (SS), 21.0 ps (TT), 18.8 ps (FF) from the mean; 0 of 2,801 port registers over; clock pin slew 24.3 ps at TT (limit 60 ps) | release run |
-| slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | release run |
-| power | no limit; workload at 678 ps | 271.7 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | release run |
-| equivalence | final netlist equal to the RTL | sign-off equiv (final against synthesized netlist) and rtl pass, both with scan_en at 0 and the 24 scan outputs not compared; rtl proves 70,938 of 71,842 compare points and runs the other 904 (the CRC partial words) over 20,000 random cycles; own proof of the final netlist in CI | release run |
+| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at TT and FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: 36 of 36 items pass in both modes at SS, TT and FF; worst setup +16.6 ps (SS); hold +20.0 ps (SS), +13.1 ps (TT), +6.2 ps (FF) in both modes | 1.1 run |
+| hold kept for flat chip timing | at least 5 ps at every corner | +6.2 ps at FF, the thinnest | 1.1 run |
+| setup and hold at the end of the flow | >= 0, and hold within 1 ps of sign-off's | flow at SS, TT, FF: setup +11.9, +135.4, +174.0 ps; hold +20.1, +13.2, +6.1 ps | r24, rebuilt by `make signoff` |
+| scan shift at 100 MHz, `scan_en` timed | setup and hold >= 0 | worst shift setup +2,942 ps (SS, from `scan_en`), hold as in functional mode | 1.1 run |
+| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis, sign-off's count (22,169 flops, 76 clock gates), and 40 macros; 98,489 standard cells after layout without taps and fillers, of which 11,518 hold buffers | synthesis, r24 |
+| utilization of the free area | 62% | 61.7% (16,095 um2 on 26,108 um2), own check | r24 |
+| outline | at most 105,300 um2 | 267.894 x 381.240 um, 102,132 um2 | r24 |
+| every shape inside the outline | no shape past it but pins | none, own check `check-gds-outline` | r24 |
+| SLVT share | at most 28% | 7.4%, own check | r24 |
+| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops; shift simulation through every chain passes | r24 |
+| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r24 |
+| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r24 |
+| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.1 run |
+| routing | clean, M1 to M7 only | 0 router violations; sign-off routing and drc pass (the deck on 211 of the die's 1,053 windows, drawn at random); lvs passes, with the GDS's metal and vias traced to every pin, since the kit has no LVS deck and no device is extracted | 1.1 run |
+| static IR drop | within 3% per rail | 2.51% on VDD (17.6 mV of 0.70 V at TT, at (45.0, 233.8) um), 2.31% on VSS | 1.1 run |
+| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 18.6 ps (SS), 14.2 ps (TT), 12.1 ps (FF) from the mean; 0 of 2,800 port registers over; clock pin slew 24.8 ps at TT (limit 60 ps) | 1.1 run |
+| slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | 1.1 run |
+| power | no limit; workload at 678 ps | 272.8 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | 1.1 run |
+| equivalence | final netlist equal to the RTL | sign-off equiv (final against synthesized netlist) proves every output, register and macro input; rtl proves 70,942 of 71,842 compare points and runs the other 900 (the CRC partial words) over 20,000 random cycles; both with scan_en at 0 and the 24 scan outputs not compared; own proof of the final netlist in CI | 1.1 run |
+
 The project's own checks ran in `make signoff` on the rebuilt layout, each
-with its target that shows it failing on a bad input (18 of 18 pass, about 25
+with its target that shows it failing on a bad input (20 of 20 pass, about 25
 minutes): the unit and lane runs, the floorplan check on the routed layout and
-on a copy with a wire in the notch, scan shift through every chain, the reset
-run from unknown values, SLVT share and utilization, clock insertion with the
-SRAM clock window, the bank group table, the pipeline latencies, the
-equivalence of the synthesized netlist and its failing case, and the hold
-buffer count. The hand-off view check passes, and fails on its five bad
-copies.
+on a copy with a wire in the notch, the GDS outline check and its copy with a
+shape moved past an edge, scan shift through every chain, the reset run from
+unknown values, SLVT share and utilization, clock insertion with the SRAM
+clock window, the bank group table, the pipeline latencies, the equivalence
+of the synthesized netlist and its failing case, and the hold buffer count.
+The hand-off checks pass: the views agree, failing on their six bad copies,
+and the shift SDC times every register in OpenSTA, failing with `scan_en`
+held at 1.
 
 ## Floorplan
 
@@ -74,16 +84,16 @@ channel mouths and the configuration engine, and every north channel lines up
 with a south one, so all open onto it.
 
 Each bank group's distance from the crossbar and its worst setup slack at SS,
-from `make bank-group-table` on the final layout of r21 (extracted parasitics):
+from `make bank-group-table` on the final layout of r24 (extracted parasitics):
 
 | bank group | farthest pin from the crossbar | distance (um) | worst setup slack (ps) |
 |---|---|---|---|
-| BG0 | g_macro[2]/addr_in[0] | 285.6 | 70.1 |
-| BG1 | g_macro[2]/addr_in[0] | 212.7 | 70.5 |
-| BG2 | g_macro[2]/addr_in[0] | 139.8 | 62.3 |
-| BG3 | g_macro[2]/addr_in[0] | 242.0 | 41.6 |
+| BG0 | g_macro[2]/addr_in[0] | 279.5 | 75.2 |
+| BG1 | g_macro[2]/addr_in[0] | 206.6 | 80.3 |
+| BG2 | g_macro[7]/addr_in[0] | 134.1 | 66.8 |
+| BG3 | g_macro[2]/addr_in[0] | 236.7 | 35.0 |
 
-The crossbar's cells settle at the spine's east end (centroid at (236.4, 194.0)
+The crossbar's cells settle at the spine's east end (centroid at (230.3, 193.6)
 um), near the result pins, not below the notch's corner as the plan drew it;
 the distances count from their centroid. Held below the corner by a region,
 the crossbar brought the farthest group from 274 to 213 um and every group's
@@ -91,24 +101,26 @@ slack up at global route (r16's record: BG1 from -140 to -64 ps, BG3 from -22
 to 0 ps on placement estimates), but the spine at the corner then overflowed
 global routing by 142 edges (26 x 18 um region) and 200 edges (44 x 30 um),
 against 24 without it. Routing decided it: on the routed layout every group
-has at least 41.6 ps of setup slack without the region.
+has at least 35.0 ps of setup slack without the region (r24; 41.6 ps in r21).
 
-The congestion map of the global route (run r21) is
+The congestion map of the global route (run r24) is
 [doc/global_route_congestion.png](doc/global_route_congestion.png): the few
 gcell edges left over capacity lie where the west band meets the macro columns
 at the heights of the gaps between stacked macros.
 
-The outline at the end of the flow (run r21, from `flow/1_floorplan.tcl`; the
-specification's ceiling is 105,300 um2):
+The outline of each release, from `flow/1_floorplan.tcl` (the specification's
+ceiling is 105,300 um2):
 
-| figure | value |
-|---|---|
-| bounding box | 268.272 x 381.240 um, 102,276 um2 |
-| notch (north-east) | 107.298 x 171.450 um from (160.974, 209.790), 40.0% x 45.0% |
-| west band | 47.628 um |
-| spine | y 171.440 to 209.790 um, 38.350 um high |
-| free area (rows, after macros, halos, channels and the notch) | 26,299 um2 |
-| utilization of the free area | 62.1% planned; 60.5% (r21, own check-cells) at the end of the flow |
+| figure | 1.0 (r21) | 1.1 (r24) |
+|---|---|---|
+| bounding box | 268.272 x 381.240 um, 102,276 um2 | 267.894 x 381.240 um, 102,132 um2 |
+| notch (north-east) | 107.298 x 171.450 um from (160.974, 209.790), 40.0% x 45.0% | 107.136 x 171.450 um from (160.758, 209.790), 40.0% x 45.0% |
+| west band | 47.628 um | 47.250 um |
+| spine | y 171.440 to 209.790 um, 38.350 um high | the same |
+| rows from the edges | none | 0.054 um across, 0.270 um up and down, the notch's edges too |
+| free area (rows, after macros, halos, channels, notch and edge margin) | 26,299 um2 | 26,108 um2 |
+| allowed for tree, repair and hold buffers | 15% | 14% |
+| utilization of the free area | 62.1% planned, 60.5% at the end of the flow | 62.0% planned, 61.7% at the end of the flow |
 
 ## Hand-off
 
@@ -140,29 +152,42 @@ endpoint; `make check-shift-sdc-wrong` shows it failing with `scan_en` held at
 
 ## Closed and open
 
-The first full pass (r15) left IR drop, port register skew and scan enable
-slews open, and carried 27,770 hold buffers (2,238 um2). Each class was traced
-to its cause (the records of r16 to r21 give the reports and trials):
+Release 1.1 answers the items that the first read of the 1.0 hand-off brought
+back. Before is release 1.0 (r21), after is release 1.1 (r24); the records
+are [runs/r22-outline-inset.rst](runs/r22-outline-inset.rst) and
+[runs/r23-hold-at-every-corner.rst](runs/r23-hold-at-every-corner.rst).
 
-| class | r15 | r21 | cause and fix |
+| item | 1.0 | 1.1 | cause and fix |
 |---|---|---|---|
-| hold buffers | 27,770 (2,238 um2): 12,350 on inputs, 7,814 on scan inputs, 7,337 between registers, 269 into SRAMs and mixed | 8,604 (635 um2): 4,829 on inputs, 381 on scan inputs, 3,323 between registers, 71 into SRAMs | input hold counts from the mean without credit for the shared clock path, and the inputs' gates hung late; chains stitched before the tree crossed leaves 9,767 times (1,517 in leaf order); hold was repaired at the tree on placement estimates and padded at ends that already met it. Gates tapped to the mean, chains in leaf order, hold repaired on routes where an end misses, with the kit's hold delay cells |
-| IR drop | 3.64% VDD, 3.85% VSS at the west edge | 2.63% VDD, 2.27% VSS | rails ran 9 um from the header pins' cells to the first strap; one more M5 pair 3 um in, and fewer hold buffers there |
-| slew | 4 scan enable pins at 441 ps | within limits | the enable tree was built on the first placement; it is now built on the timing-driven one |
-| port registers | within the window on r15, 39.3 ps on r13 | at most 25.9 ps at SS, 0 of 2,801 over | the inputs' gates are tapped to the mean arrival |
-| constant flops | 36 listed (50 found) | none | removed in the RTL (below) |
-| outline | 105,220 um2 at 26% growth | 102,276 um2 at 15% growth | the floorplan script sizes the band for the measured growth |
+| shapes past the outline | 14 layers, up to 23 nm past the south and north edges | none but pin shapes (`make check-gds-outline`, which fails on a copy with one shape moved past an edge) | the core equalled the die; rows, rails and straps now stand in by 23 nm rounded up to the site and row grid, and only the M7 supply straps reach the edges |
+| `scan_en` in shift mode | held at 1, untimed, no arc; OpenSTA left 15,644 sinks unclocked with `shift.sdc` | timed as a tester input (0 to 3 ns); its setup and hold arcs in the shift models; OpenSTA clocks all 22,209 sinks with `shift.sdc` alone, so `shift_flop_enables.sdc` is gone | a first layout timed that way missed hold by 34.5 ps on one `SE` pin; the hold repairs now lift `scan_en`'s case analysis |
+| hold at sign-off | +1.6 ps (SS), +7.3 ps (TT), +0.26 ps (FF) | +20.0 ps (SS), +13.1 ps (TT), +6.2 ps (FF) in both modes | the flow read hold on the router's own parasitics, about 10% light on the clock nets, which put its figure 4.7 ps above sign-off's; it now times on the open extractor's, and repairs hold at SS, FF and TT to 8 ps |
+| flow's hold against sign-off's | 4.7 ps apart at FF | within 0.1 ps at each corner (r24) | as above |
+| utilization of the free area | 60.5% (15,910 on 26,299 um2) | 61.7% (16,095 on 26,108 um2) | the band was sized for 15% growth as measured on r17; it is now sized for 14%, as measured on r23 |
+| supply pins in the models | none | `pg_pin` groups for `VDD` and `VSS`, related to every signal pin; `make check-views` fails on a model without them | written by the hand-off step |
+| far-tier clock buffer of the group table's channel | moved into the band by legalization | on its island | placed as R0 on a flipped row; it now takes its row's orientation and is fixed |
+| hold buffers | 8,604 (635.1 um2) | 11,518 (800.6 um2) | the price of 8 ps aimed at three corners on the right parasitics |
 
 Still open, each with its attempts in the records:
 
-- **Global route overflow.** The last global route leaves 15 to 26 gcell edges
-  up to 2 to 4 tracks over (19 in r21); the flow starts detailed routing with up
-  to 100 such edges, which the detailed router cleared in every run from r11 to
-  r21. The cause is read in r16's record: read multiplexer cells that
-  legalization puts into the band at the heights of the gaps between stacked
-  macros draw SRAM read data through those gaps. Lower layer adjustments (40 to
-  19 edges), closed gaps, more rounds and larger channel islands (22) did not
-  remove it.
+- **Global route overflow.** The last global route leaves 12 to 26 gcell
+  edges up to 2 to 4 tracks over (22 in r24, up to 2 over); the flow starts
+  detailed routing with up to 100 such edges, which the detailed router
+  cleared in every run from r11 to r24. On the inset floorplan they lie where
+  they lay before, where the west band meets the macro columns at the gaps
+  between stacked macros, so the cause read in r16's record stands: read
+  multiplexer cells that legalization puts into the band there draw SRAM
+  read data through those gaps. Lower layer adjustments (40 to 19 edges),
+  closed gaps, more rounds and larger channel islands (22) did not remove it.
+- **Lane branches in the clock tree.** One buffer for all the clock gates of
+  a lane made adjacent stages share more of the tree (178 ps above their
+  registers against 197 ps on average, trial x8) and halved the
+  register-to-register hold buffers on r21's placement, but on the inset
+  floorplan it set each lane's H7 registers late against the crossbar, whose
+  inputs then took hold delay that setup could not afford (r23, r24b, r24c).
+  Without H7 it closed setup with room (r24d) but left FF hold 0.7 ps short,
+  and there was no time for another round. The gates hang where the tree
+  builder puts them.
 - **Crossbar placement.** Held by a region below the notch's corner, the
   crossbar shortened the farthest bank group's wires by 60 um and improved every
   group's slack at global route, but the spine there overflowed (142 and 200
@@ -171,30 +196,19 @@ Still open, each with its attempts in the records:
 - The tool's hold repair pads ends that already meet hold unless told not to,
   and OpenROAD's repair found 86 buffers enough where it put 470 with that
   option (r16's record); the flow keeps the tool, with the option.
-- The far-tier clock buffer of the group table's channel was moved into the
-  band by legalization in r21 (the group table's SRAM clocks still pass the
-  own clock window check).
-- Hold passes with little to spare: sign-off reads +0.26 ps at FF and
-  +1.6 ps at SS, where the flow repaired to 5 ps at FF on its own extraction.
+- New hold buffers read up to 2 ps less once routed and extracted than their
+  repair expected (3.7 ps in r24d), so FF hold ends near 6 ps after a repair
+  to 8 ps; a second FF pass was not tried.
+- **The scan enable's last levels.** The repairs rebuilt part of the enable
+  tree as a chain of 33 `BUFx12f` cells, each driving about 65 `SE` pins, so
+  `scan_en` reaches the farthest pin 3.9 ns after the port at SS. Shift setup
+  passes with 2.9 ns to spare, and the shift models carry a `scan_en` setup
+  arc of about 2.3 ns at SS. A proper tree there was not tried.
 - Known from before: the bank group and the group copy repeat their pending
   write logic instead of sharing a module.
 
-Open in the hand-off, each written in the integration notes:
-
-- **Shapes past the south and north edges.** The edge rows' M1 and M2 rails,
-  the M7 strap ends and V1 cuts reach 9 nm past the outline, the west band's
-  M3 to M5 strap vias up to 23 nm and the edge cells' front-end layers up to
-  22 nm (measured by `make handoff` on the final GDS), while the LEF stops at
-  the outline. Curing it needs the rows inset from the die edge, which moves
-  every placement; it was not attempted for this release.
-- **scan_en hold in shift mode.** Shift mode now times `scan_en` as a tester
-  input (0 to 3 ns from the mean clock arrival). OpenSTA reads one hold miss
-  on it, at the `SE` pin of `g_lane[0].u_lane.shifted_h3[69]$_DFF_P_`, by
-  37.0 ps at SS and 24.4 ps at FF. The layout's hold repair ran with
-  `scan_en` held, and no sign-off run has timed shift mode since the change,
-  so the miss needs a hold repair of the layout and a new sign-off slack run.
-- The SPEF files are one extraction under three names (the kit has one rule
-  set).
+Open in the hand-off, written in the integration notes: the SPEF files are one
+extraction under three names, since the kit has one rule set.
 
 ## Building and testing
 
@@ -216,29 +230,30 @@ design, the flow through detailed routing and the routed repairs to GDS, the
 sign-off checks of the routed design (macros, grid, routing, slack; a miss
 that `signoff/pending` does not list fails), and the equivalence proof of the
 final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
-fresh clone with an empty HOME, at commit `cbba395` (whose `make test` inputs equal those of
-release 1.0), took 2,129 s (35 minutes; 9 passed, 0 failed). The unit and lane runs and every
+fresh clone with an empty HOME, at commit `60f2044` (whose `make test` inputs equal those of
+release 1.1), @@CI@@ The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
-whole `make signoff` took 2 h 40 min from a clean clone, and the release run
-2 h 4 min beside it. Build products go to `build/`; a stage reruns only
+whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
+flow 14 minutes of it, against 6 for 1.0, mostly for the open extractor's four
+runs on the routed stages), and the release run @@RELTIME@@. Build products go to `build/`; a stage reruns only
 when the content of its inputs changes.
 
 ## Flow
 
 | stage | what it does |
 |---|---|
-| 1 floorplan | outline from the macro rows and the cell area at 62% (15% allowed for tree, repair and hold buffers, as measured in r17) |
+| 1 floorplan | outline from the macro rows and the cell area at 62% (14% allowed for tree, repair and hold buffers, as measured in r23); rows, rails and straps inset 0.054 um across and 0.270 um up and down from every edge, the notch's too |
 | 2 macros | bank groups by pair column, pins into the channels; the group table's west macros face the band |
 | 3 pins | headers west by lane, results and clock east at the spine, configuration and test south |
-| 4 power grid | M1 and M2 rails, M5, M6 and M7 straps, one more M5 pair 3 um in from the west edge; M7 straps are the supply pins |
+| 4 power grid | M1 and M2 rails, M5, M6 and M7 straps, one more M5 pair 3 um in from the west edge; M7 straps are the supply pins and alone run to the edges |
 | 5 scan | flops swapped for their scan twins |
 | 6 placement | first placement, 24 scan chains stitched by location, port buffers, timing-driven placement, scan enable tree, repair; islands keep a place for their clock buffer |
 | 7 clock tree | register tree from the east root; the header input registers' gates tapped to the mean arrival; SRAM clocks from buffers at the channel mouths and islands, 40 ps (near tier) and 60 ps (far tier) ahead; chains put in clock leaf order; setup repair |
 | 8 global route | setup repair and hold repair at SS on routed estimates; congestion report and map |
 | 9 detailed route | on the global route's guides |
-| 10 hold | hold repair at the fast corner on the extracted routed design, only where an end misses its margin, with the kit's hold delay cells |
-| 11 setup | slew and setup repair at the slow corner on the routed design |
-| 12 final | filler, final database, DEF, netlist and SPEF; `make gds` merges the cells' layouts |
+| 10 setup | on the open extractor's parasitics: slew, setup and hold repair at SS |
+| 11 hold | hold repair at FF, then at TT, each on fresh parasitics in a session of its own, only where an end misses 8 ps, with the kit's hold delay cells |
+| 12 final | filler, final database, DEF and netlist; parasitics, timing at SS, TT and FF, and utilization; `make gds` merges the cells' layouts |
 
 This is a flat design, so flat timing across a hierarchy does not apply.
 
