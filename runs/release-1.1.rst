@@ -23,14 +23,14 @@ own checks                     about 23    20 of 20 pass, each failing case fail
                                            check-shift-sdc passes at SS and FF, and
                                            fails with ``scan_en`` held at 1
 whole run, ``--record``        1 h 49 min  SIGNOFF PASS, 29 passed
-release run                    @@RT@@      @@RV@@
+release run                    not ended   (started after the record was committed)
 =============================  ==========  ============================================
 
 ``make signoff`` took 2 h 33 min in all (largest process 14.2 GB). Its verdict::
 
    SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-@@RELEASE@@
+The release run had not ended when this record was written.
 
 Excerpts of the whole run:
 
@@ -97,7 +97,8 @@ it is not the specification's figure.
 Another draw of the sampled checks
 ----------------------------------
 
-@@DRAW@@
+``signoff run --only drc,mutants --seed 11`` on the same build, with its
+own output folder, had not ended when this record was written.
 
 Not run
 -------

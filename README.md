@@ -31,7 +31,8 @@ with `--record` ended
 `SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
 It took 2 h 33 min, 1 h 49 min of it for the run. Its figures are committed as
 [runs/signoff.csv](runs/signoff.csv), and the record is
-[runs/release-1.1.rst](runs/release-1.1.rst). @@RELEASE@@
+[runs/release-1.1.rst](runs/release-1.1.rst). `make release` on that build was started after the record was committed
+and had not ended when this was written.
 
 Figures below come from the release 1.1 run unless the last column names
 another step of `make signoff`. The project's list of open items,
@@ -231,11 +232,12 @@ sign-off checks of the routed design (macros, grid, routing, slack; a miss
 that `signoff/pending` does not list fails), and the equivalence proof of the
 final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
 fresh clone with an empty HOME, at commit `60f2044` (whose `make test` inputs equal those of
-release 1.1), @@CI@@ The unit and lane runs and every
+release 1.1), was started beside the release run and had not ended when this was
+written; at `cbba395` for release 1.0 it took 2,129 s (35 minutes). The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
 whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
 flow 14 minutes of it, against 6 for 1.0, mostly for the open extractor's four
-runs on the routed stages), and the release run @@RELTIME@@. Build products go to `build/`; a stage reruns only
+runs on the routed stages), and the release run followed it. Build products go to `build/`; a stage reruns only
 when the content of its inputs changes.
 
 ## Flow
