@@ -1,5 +1,5 @@
 Release 1.1: make signoff from a clean clone, and the release run
-================================================================
+=================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran alone on the
 machine in a fresh clone at commit 63208b5, with ``build/`` linked to an empty
