@@ -13,7 +13,3 @@ set ::pnr_cts_options {-max_skew 25}
 # meet hold narrowly: at the fast corner on the routed layout of run r16 that took 7,092
 # buffers for 264 failing ends, against 470 with this option and a 2 ps margin.
 set ::pnr_hold_options {-hold_missed_only}
-
-# Extraction keeps its result on a layout that still has router faults, so that a first
-# pass with faults left gets parasitics and a timing report; sign-off judges the faults.
-set ::pnr_extract_options {-allow_connection_faults}
