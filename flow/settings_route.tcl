@@ -50,7 +50,6 @@ proc read_timing_setup {} {
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::repair_dont_use_cells
   set_routing_layers -signal $::signal_bottom_layer-$::signal_top_layer -clock $::clock_bottom_layer-$::clock_top_layer
-  set ::pnr_extract_options {}
   if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     uplevel #0 source $::env(PNR_HOOKS)
   }
