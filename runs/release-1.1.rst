@@ -4,9 +4,10 @@ Release 1.1: make signoff from a clean clone, and the release run
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran alone on the
 machine in a fresh clone at commit 63208b5, with ``build/`` linked to an empty
 folder and an empty HOME. Its whole run wrote ``runs/signoff.csv``, which was
-committed (60f2044). ``make release SIGNOFF_JOBS=12`` then ran on that same
-build, in the clone moved to 60f2044, whose other changes are documents, run
-records, the tool notes and a report target that no check runs.
+committed (60f2044). ``make release SIGNOFF_JOBS=12`` then started on that
+same build, in the clone moved to 60f2044, whose other changes are documents,
+run records, the tool notes and a report target that no check runs. It did
+not finish (below).
 
 Results
 -------
@@ -23,14 +24,23 @@ own checks                     about 23    20 of 20 pass, each failing case fail
                                            check-shift-sdc passes at SS and FF, and
                                            fails with ``scan_en`` held at 1
 whole run, ``--record``        1 h 49 min  SIGNOFF PASS, 29 passed
-release run                    not ended   (started after the record was committed)
+release run                    ended at    24 passed, none failed, 6 not reported
+                               1 h 32 min
 =============================  ==========  ============================================
 
 ``make signoff`` took 2 h 33 min in all (largest process 14.2 GB). Its verdict::
 
    SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The release run had not ended when this record was written.
+The release run was ended after about 1 h 32 min, when the disk filled with
+trial builds and the shell that had started it, the second draw and a rerun
+of CI's proof was restarted to free it. By then 24 checks had passed and none
+had failed: rebuilt, lock, size, structure, placement, design, bench,
+coverage, equiv, crossings, mutants, grid, parasitics, electrical, corners,
+slack, lvs, gatesim, macros, rtl, power, routing, ir and drc, with frozen and
+antenna not applicable. clocks, sdc, constrained, exceptions, goals and record
+had not reported; in the whole run these took until 1 h 49 min. The session
+had no time left for another release run, so release 1.1 has none.
 
 Excerpts of the whole run:
 
@@ -97,11 +107,28 @@ it is not the specification's figure.
 Another draw of the sampled checks
 ----------------------------------
 
-``signoff run --only drc,mutants --seed 11`` on the same build, with its
-own output folder, had not ended when this record was written.
+``signoff run --only drc,mutants --seed 11`` ran on the same build with its
+own output folder, beside the release run and at lower priority. Mutants
+passed::
+
+   PASS  mutants      2 of 2 items passed, 3640 s
+           note: survivor 94 (control): rtl/ecmp_bank_group.sv:311: g_bank[1].u_bank_group.hold_valid stuck at 0
+
+It caught 30 of 30 mutants of the whole design (2 more equivalent, 2 set
+aside by rule) and 19 of 20 control mutants; the whole run of ``make
+signoff`` had caught 30 of 30 and 20 of 20. Survivor 94 takes bank group 1's
+word hold out of use, which changes no result that the testbench checks in
+that draw. The testbench is locked as released, so no better test was added;
+the README lists it. The draw's drc part was ended with the release run, and
+was run again alone (``--only drc --seed 11``): it was still running when this record was
+written.
 
 Not run
 -------
 
-The drc deck on the windows that neither draw covered. CI's time comes from a
-fresh clone run beside the release run (see the README).
+The release run (above). The drc deck on the windows that neither draw
+covered. CI from a fresh clone at 60f2044 ran beside the release run and
+ended with 8 passed and 1 failed in 4,840 s: the own proof of the final
+netlist ended undecided when its search used up its share of the 1,200 s
+budget (at 848 s), on a loaded machine. Its layout equalled the release's byte
+for byte. Its rerun alone was still running when this record was written.

@@ -22,7 +22,8 @@ registers and configuration engine; the notch is dark.*
 | 1.0 | `f9c3921` | first release, layout of run r21 |
 | 1.1 | `63208b5` | every shape inside the outline; `scan_en` timed in shift mode, with an arc in the shift models; hold of at least 5 ps at every corner in both modes, read as sign-off reads it; 62% of the free area used; supply pins in the models; layout of run r24 |
 
-**Release 1.1 is signed off.** `make signoff` from a clean clone at `63208b5`, alone on the
+**Release 1.1 is signed off by `make signoff`; its release run did not
+complete (below).** `make signoff` from a clean clone at `63208b5`, alone on the
 machine with an empty HOME and an empty build folder, built the layout of run
 r24 (final DEF and netlist byte for byte those of the working build), passed
 the own checks 20 of 20 with each failing case failing, built the hand-off
@@ -31,11 +32,15 @@ with `--record` ended
 `SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
 It took 2 h 33 min, 1 h 49 min of it for the run. Its figures are committed as
 [runs/signoff.csv](runs/signoff.csv), and the record is
-[runs/release-1.1.rst](runs/release-1.1.rst). `make release` on that build was started after the record was committed
-and had not ended when this was written.
+[runs/release-1.1.rst](runs/release-1.1.rst). `make release` on that build,
+started after the record was committed, was ended after about 1 h 32 min by a
+restart of the shell that had started it, with 24
+checks passed and none failed; clocks, sdc, constrained, exceptions, goals and
+record had not reported. There was no time left in the session to run it
+again, so release 1.1 has no release run.
 
-Figures below come from the release 1.1 run unless the last column names
-another step of `make signoff`. The project's list of open items,
+Figures below come from the whole run of `make signoff` ("1.1 run") unless
+the last column names another of its steps. The project's list of open items,
 `signoff/pending`, holds one row of its own (global route overflow, below),
 which names no sign-off check. Release 1.0's record is
 [runs/release-1.0.rst](runs/release-1.0.rst); `f9c3921` still builds it.
@@ -238,12 +243,17 @@ sign-off checks of the routed design (macros, grid, routing, slack; a miss
 that `signoff/pending` does not list fails), and the equivalence proof of the
 final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
 fresh clone with an empty HOME, at commit `60f2044` (whose `make test` inputs equal those of
-release 1.1), was started beside the release run and had not ended when this was
-written; at `cbba395` for release 1.0 it took 2,129 s (35 minutes). The unit and lane runs and every
+release 1.1), ran beside the release run and ended with 8 passed and 1 failed after
+4,840 s (81 minutes, on a machine loaded by the release run and a second
+sign-off draw). The failing step was the own equivalence proof of the final
+netlist, which ended undecided when its search used up its share of the
+1,200 s budget (at 848 s); an undecided proof counts as a failure. Its rerun
+alone is in the release record. At `cbba395` for release 1.0 CI took 2,129 s
+(35 minutes); the flow alone now takes 8 minutes more. The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
 whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
 flow 14 minutes of it, against 6 for 1.0, mostly for the open extractor's four
-runs on the routed stages), and the release run followed it. Build products go to `build/`; a stage reruns only
+runs on the routed stages). Build products go to `build/`; a stage reruns only
 when the content of its inputs changes.
 
 ## Flow
