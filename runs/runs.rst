@@ -52,6 +52,11 @@ finished when the pass landed). Run 5, whole, on r15: see
 ``signoff-run5-r15.rst`` (SIGNOFF FAIL). Run 6, whole, on r21: see
 ``signoff-run6-r21.rst`` (SIGNOFF PASS). Release 1.0: ``make signoff`` from a
 clean clone rebuilt r21 byte for byte (whole run SIGNOFF PASS, 30 passed), and
-the release run on that build passed too; see ``release-1.0.rst``. r16 stopped in its setup stage (see its record); its
+the release run on that build passed too; see ``release-1.0.rst``. Release
+1.1: ``make signoff --record`` from a clean clone rebuilt r24 (whole run
+SIGNOFF PASS, 29 passed); its release run was ended after 24 checks had
+passed and was not run again; see ``release-1.1.rst``. Slack checks of
+trial layouts (``--only slack``): x1c (shift hold -34.5 ps on one ``SE`` pin)
+and r24a (pass), in ``r23-hold-at-every-corner.rst``. r16 stopped in its setup stage (see its record); its
 figures are from the hold stage. r18 is not signed off by the cell check
 (utilization under 59%). n/r: not recorded.
