@@ -131,4 +131,7 @@ covered. CI from a fresh clone at 60f2044 ran beside the release run and
 ended with 8 passed and 1 failed in 4,840 s: the own proof of the final
 netlist ended undecided when its search used up its share of the 1,200 s
 budget (at 848 s), on a loaded machine. Its layout equalled the release's byte
-for byte. Its rerun alone was still running when this record was written.
+for byte. The same step run again alone in that clone (``make
+equiv-netlist``) proved the netlist equivalent in 50 s::
+
+   EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free

@@ -247,8 +247,8 @@ release 1.1), ran beside the release run and ended with 8 passed and 1 failed af
 4,840 s (81 minutes, on a machine loaded by the release run and a second
 sign-off draw). The failing step was the own equivalence proof of the final
 netlist, which ended undecided when its search used up its share of the
-1,200 s budget (at 848 s); an undecided proof counts as a failure. Its rerun
-alone is in the release record. At `cbba395` for release 1.0 CI took 2,129 s
+1,200 s budget (at 848 s); an undecided proof counts as a failure. Run
+again alone in that clone, the step proved the netlist equivalent in 50 s. At `cbba395` for release 1.0 CI took 2,129 s
 (35 minutes); the flow alone now takes 8 minutes more. The unit and lane runs and every
 other own check run in `make own-checks`, which `make signoff` runs too. The
 whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
