@@ -120,8 +120,9 @@ signoff`` had caught 30 of 30 and 20 of 20. Survivor 94 takes bank group 1's
 word hold out of use, which changes no result that the testbench checks in
 that draw. The testbench is locked as released, so no better test was added;
 the README lists it. The draw's drc part was ended with the release run, and
-was run again alone (``--only drc --seed 11``): it was still running when this record was
-written.
+was run again alone (``--only drc --seed 11``, 31 minutes). It passed
+(3 of 3 items), but on the same 211 of the die's 1,053 windows as the whole
+run, file for file, so this draw added no drc coverage.
 
 Not run
 -------
