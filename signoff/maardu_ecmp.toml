@@ -29,6 +29,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Reads and a write under traffic that repeats one member word and one group word, timed
+# against the same packets with idle lanes. The bench check runs only design.json's bench,
+# whose top is locked; this one counts in the coverage and mutants checks.
+[[extra_bench]]
+top = "maardu_ecmp_hold_tb"
+files = ["tb/ecmp_model_pkg.sv", "tb/ecmp_driver_pkg.sv", "tb/hold/maardu_ecmp_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
