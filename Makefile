@@ -21,7 +21,7 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
-.PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff release
+.PHONY: help test unit bench lanes hold-bench hold-bench-wrong early layout routed-checks own-checks hold-buffers signoff release
 
 help:
 	@echo "make synth            synthesis of the full design"
@@ -30,6 +30,7 @@ help:
 	@echo "make unit             unit testbenches in the simulator"
 	@echo "make bench            sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make lanes            the project's own testbench runs at LANES = 2 and 3"
+	@echo "make hold-bench       the word hold bench; hold-bench-wrong: each bank group's hold stuck empty"
 	@echo "make early            sign-off early checks on the placed design"
 	@echo "make check-floorplan  the placed design against the floorplan plan"
 	@echo "make routed-checks    sign-off checks on the routed design that CI runs"
@@ -70,6 +71,28 @@ lanes:
 	  else echo "lanes $$lanes: FAIL ($$last)"; failed=1; fi; \
 	done; exit $$failed
 
+# Word hold bench, and the same bench with each bank group's hold valid flop stuck at 0,
+# which must fail it
+HOLD_FILES := $(UNIT_MODELS) $(DESIGN_FILES) tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/hold/maardu_ecmp_hold_tb.sv
+
+hold-bench:
+	@mkdir -p build/hold
+	@$(call simulate,maardu_ecmp_hold_tb,$(HOLD_FILES),+seed=1,build/hold/hold.log); \
+	status=$$?; last=$$(tail -1 build/hold/hold.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "hold-bench: pass"; \
+	else echo "hold-bench: FAIL ($$last)"; exit 1; fi
+
+hold-bench-wrong:
+	@mkdir -p build/hold
+	@failed=0; \
+	for bank in 0 1 2 3; do \
+	  log=build/hold/stuck$$bank.log; \
+	  $(call simulate,hold_valid_stuck_tb,$(HOLD_FILES) tests/cases/hold_valid_stuck.sv,$(call sim_parameter,BANK=$$bank) +seed=1,$$log); \
+	  caught=$$(grep -m1 '^BENCH FAIL' $$log); \
+	  if [ -n "$$caught" ]; then echo "hold-bench-wrong bank group $$bank: caught: $${caught#BENCH FAIL }"; \
+	  else echo "hold-bench-wrong bank group $$bank: NOT caught ($$(tail -1 $$log))"; failed=1; fi; \
+	done; exit $$failed
+
 # Sign-off early checks on the placed design
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -85,8 +108,8 @@ routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff-routed
 
 # The project's own checks on the final layout and netlist, each seen to fail on a bad input,
-# with the unit testbenches and the runs at other lane counts
-OWN_CHECKS := unit lanes check-floorplan-routed check-floorplan-notch-wire check-gds-outline check-gds-outline-wrong \
+# with the unit testbenches, the runs at other lane counts and the word hold bench
+OWN_CHECKS := unit lanes hold-bench hold-bench-wrong check-floorplan-routed check-floorplan-notch-wire check-gds-outline check-gds-outline-wrong \
               scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
               bank-group-table latency latency-wrong equiv-synth equiv-wrong hold-buffers
 
