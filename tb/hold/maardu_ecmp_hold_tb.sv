@@ -174,7 +174,8 @@ module maardu_ecmp_hold_tb;
     end
   endtask
 
-  // Edges from a packet's last beat to the next packet (writes) or to the response header (reads)
+  // Edges from a packet's last beat to the rise of cfg_in_ready (writes) or to the response
+  // header (reads)
   task automatic member_write_timed(int word, bit [127:0] value, output int latency);
     driver.member_write(word, value);
     while (model.engine != ENGINE_WRITE) begin
@@ -279,7 +280,7 @@ module maardu_ecmp_hold_tb;
     // with idle lanes, and the write completes one edge later
     member_write_timed(written, ~value, latency);
     if (latency != idle_write + 1) begin
-      fail($sformatf("round %0d: member write to word %0d (macro %0d) under traffic on word %0d took the next packet %0d edges after its last beat; expected %0d, one more than with idle lanes",
+      fail($sformatf("round %0d: member write to word %0d (macro %0d) under traffic on word %0d raised cfg_in_ready %0d edges after its last beat; expected %0d, one more than with idle lanes",
                      round, written, macro, repeated, latency, idle_write + 1));
     end
     run_cycles(SETTLE_EDGES);
