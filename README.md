@@ -210,12 +210,19 @@ Still open, each with its attempts in the records:
   `scan_en` reaches the farthest pin 3.9 ns after the port at SS. Shift setup
   passes with 2.9 ns to spare, and the shift models carry a `scan_en` setup
   arc of about 2.3 ns at SS. A proper tree there was not tried.
-- **A surviving mutant.** A second draw of the mutants (`--seed 11` on the
-  release build) caught 30 of 30 in the whole design and 19 of 20 control
-  mutants. Survivor 94, `g_bank[1].u_bank_group.hold_valid` stuck at 0
-  (`rtl/ecmp_bank_group.sv` line 311), takes bank group 1's word hold out of
-  use, and the testbench sees no difference in that draw. The testbench is
-  locked as released, so no test was added; the check passes with it.
+- **A surviving mutant, answered by a second bench.** A second draw of the
+  mutants (`--seed 11` on the release build) caught 30 of 30 in the whole
+  design and 19 of 20 control mutants. Survivor 94,
+  `g_bank[1].u_bank_group.hold_valid` stuck at 0 (`rtl/ecmp_bank_group.sv`
+  line 311), takes bank group 1's word hold out of use. At the ports that only
+  delays a configuration read under one-word traffic by one edge, which the
+  locked testbench allows within its bound. The word hold bench (`tb/hold/`,
+  `make hold-bench`) times reads and a write under such traffic against idle
+  lanes and fails with the hold stuck in any bank group (`make
+  hold-bench-wrong`). Sign-off counts it as an extra bench in the coverage and
+  mutants checks, where the same draw now catches 20 of 20 control mutants,
+  but not at a release. See the run record
+  [Survivor 94](runs/survivor-94.rst).
 - Known from before: the bank group and the group copy repeat their pending
   write logic instead of sharing a module.
 
