@@ -4,8 +4,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Scan enable: one leaf buffer for each small tile of loads, one branch buffer for each
-# large tile of leaf buffers, all driven from the port. Repair sizes the root's wire later.
+# Scan enable tree: at each level one buffer for each tile of loads, and a root beside the port
 proc cluster_by_tile {iterms tile} {
   set groups [dict create]
   foreach iterm $iterms {
@@ -60,6 +59,14 @@ proc compare_x {first second} {
 # Buffers that placement's repair put on the enable are taken out first, so the tree is
 # built once, over all of its loads.
 set scan_enable [$block findNet scan_en]
+$scan_enable setDoNotTouch 0
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held_cells $inst
+  }
+}
 set enable_loads {}
 set frontier [list $scan_enable]
 set buffers {}
@@ -93,13 +100,52 @@ foreach inst [lreverse $buffers] {
   incr removed
 }
 puts "scan enable: $removed buffers of placement's repair removed"
-set leaf_inputs [buffer_tree_level $scan_enable $enable_loads $scan_leaf_tile $scan_leaf_buffer scan_en_leaf \
-  $scan_leaf_loads]
-set branch_inputs [buffer_tree_level $scan_enable $leaf_inputs $scan_branch_tile $scan_branch_buffer scan_en_branch \
-  $scan_branch_loads]
-puts "scan enable: [llength $enable_loads] loads, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
+set scan_pins 0
+set stray_pins 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm SE]
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq "scan_en"} {
+      incr scan_pins
+    } else {
+      incr stray_pins
+    }
+  }
+}
+if {$stray_pins > 0} {
+  error "scan enable: $stray_pins SE pins are not on scan_en itself, $scan_pins are"
+}
+set inputs $enable_loads
+set level_count 0
+foreach level $scan_tree_levels {
+  lassign $level name tile loads master
+  set inputs [buffer_tree_level $scan_enable $inputs $tile $master scan_en_$name $loads]
+  puts "scan enable: [llength $inputs] $name buffers"
+  incr level_count
+}
 
-# Repairs keep the tree as it is built; the port's own net stays free for them
+# Root beside the port
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_root_buffer] scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_net]
+foreach input $inputs {
+  $input disconnect
+  $input connect $root_net
+}
+[$root findITerm A] connect $scan_enable
+[$root findITerm Y] connect $root_net
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$pin_box xMin] [$pin_box yMin]
+$root setPlacementStatus PLACED
+incr level_count
+puts "scan enable: [llength $enable_loads] loads, [llength $inputs] top buffers under the root, $level_count levels"
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
+
+# Repairs leave the whole tree alone, the port's net included. With that net left free, the
+# repairs on the routed design strung up to 61 cells between the port and an SE pin (run r24).
+set_dont_touch [get_nets scan_en]
 foreach inst [$block getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

@@ -139,12 +139,13 @@ set obstruction_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # Scan chains and the scan enable tree
 set scan_band_height 5.4
 set scan_special_registers {*u_reset*}
-set scan_leaf_tile 5.0
-set scan_branch_tile 30.0
-set scan_leaf_loads 20
-set scan_branch_loads 24
-set scan_leaf_buffer BUFx4f_ASAP7_75t_L
-set scan_branch_buffer BUFx12f_ASAP7_75t_L
+# Enable tree levels from the SE pins up: name, tile half-width in um, loads, cell
+set scan_tree_levels {
+  {leaf 5.0 16 BUFx6f_ASAP7_75t_L}
+  {branch 30.0 16 BUFx12f_ASAP7_75t_L}
+  {trunk 80.0 8 BUFx16f_ASAP7_75t_L}
+}
+set scan_root_buffer BUFx16f_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
