@@ -96,8 +96,6 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "port buffers: $buffered inputs reach more than a register's data pin"
-source flow/clock_gate_copies.tcl
-
 # The timing-driven placement strung inverter pairs along scan_en, and the enable tree was
 # then built under them on two loads (run r24). Held, the net keeps its loads for the tree.
 set_dont_touch [get_nets scan_en]

@@ -37,7 +37,7 @@ $(STAGE_STAMPS)/4_pdn.sum: STAMP_INPUTS = $(FLOW_BUILD)/3_pins.def
 $(STAGE_STAMPS)/5_scan.sum: $(FLOW_BUILD)/4_pdn.odb
 $(STAGE_STAMPS)/5_scan.sum: STAMP_INPUTS = $(FLOW_BUILD)/4_pdn.def
 $(STAGE_STAMPS)/6_place.sum: $(FLOW_BUILD)/5_scan.odb
-$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def flow/scan_chains.tcl flow/clock_gate_copies.tcl flow/scan_enable_tree.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/6_place.sum: STAMP_INPUTS = $(FLOW_BUILD)/5_scan.def flow/scan_chains.tcl flow/scan_enable_tree.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/7_cts.sum: $(FLOW_BUILD)/6_place.odb
 $(STAGE_STAMPS)/7_cts.sum: STAMP_INPUTS = flow/settings_route.tcl flow/scan_reorder.tcl $(FLOW_BUILD)/6_place.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)

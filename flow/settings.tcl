@@ -149,8 +149,6 @@ set scan_root_buffer BUFx16f_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
-set clock_gate_cell ICGx2_ASAP7_75t_SL
-set clock_gate_registers 32
 set crossbar_cells {*u_crossbar.*}
 set crossbar_region_size {}
 set port_buffer_cell BUFx2_ASAP7_75t_L
