@@ -2,8 +2,11 @@
 
 # Clock tree
 set clock_wire_layer M5
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# SLVT buffers: the tree is 10 to 12 levels deep, and LVT put the registers 419 ps after
+# the port at SS (run r24), against 355 ps with SLVT (run r25). About 1,300 cells, well
+# inside the SLVT share.
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_sink_cluster_size 32
 set cts_sink_cluster_diameter 30
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
