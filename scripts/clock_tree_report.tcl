@@ -68,27 +68,41 @@ proc chain {name} {
   return $result
 }
 
-# Sink arrivals: insertion and spread
+# Sink arrivals: insertion and spread of the registers, and the SRAMs apart, since their
+# clocks are advanced on purpose
 set total 0.0
 set count 0
-set low 1e9
-set high -1e9
 set register_arrivals [dict create]
+set sram_arrivals {}
 foreach iterm $sink_pins {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set value [arrival [get_pins $pin_name]]
   if {$value eq ""} {
     continue
   }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_arrivals [list $pin_name $value]
+    continue
+  }
   dict set register_arrivals $pin_name $value
   set total [expr {$total + $value}]
   incr count
-  set low [expr {min($low, $value)}]
-  set high [expr {max($high, $value)}]
 }
 set mean [expr {$total / $count}]
-note [format "clock tree: %d buffers and inverters, %d gates, %d sinks" $buffers [llength $gate_pins] $count]
-note [format "insertion at SS: mean %.1f ps, earliest %.1f, latest %.1f, spread %.1f" $mean $low $high [expr {$high - $low}]]
+set ordered [lsort -real -stride 2 -index 1 $register_arrivals]
+set low [lindex $ordered 1]
+set high [lindex $ordered end]
+note [format "clock tree: %d buffers and inverters, %d gates, %d registers, %d SRAMs" $buffers [llength $gate_pins] $count \
+  [llength $sram_arrivals]]
+note [format "register insertion at SS: mean %.1f ps, earliest %.1f, latest %.1f, spread %.1f" $mean $low $high [expr {$high - $low}]]
+note "earliest and latest registers:"
+foreach {pin_name value} [concat [lrange $ordered 0 9] [lrange $ordered end-9 end]] {
+  note [format "  %-70s %7.1f ps %+7.1f" $pin_name $value [expr {$value - $mean}]]
+}
+set values [lsort -real [lmap entry $sram_arrivals {expr {[lindex $entry 1] - $mean}}]]
+if {[llength $values]} {
+  note [format "SRAM clock pins: %d, from %+.1f to %+.1f ps of the register mean" [llength $values] [lindex $values 0] [lindex $values end]]
+}
 
 # Gates: depth, arrival, the mean and spread of their registers, levels below
 set gate_mean [dict create]

@@ -5,7 +5,8 @@ CHECK_LAYOUT_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_SPEF       ?= $(FLOW_BUILD)/final.spef
 CHECK_CASES      := $(CHECK_DIR)/cases
 
-.PHONY: check-cells check-clocks bank-group-table hold-buffers clock-tree-report check-cells-wrong check-clocks-wrong
+.PHONY: check-cells check-clocks bank-group-table hold-buffers clock-tree-report scan-enable-report check-cells-wrong \
+        check-clocks-wrong
 
 # $(call run_check,NAME,SCRIPT,REPORT): passes only on exit 0 and a last report line "NAME: pass".
 # A missing layout or SPEF fails in the script, so a check never passes on files it did not read.
@@ -34,6 +35,10 @@ hold-buffers:
 # The clock tree by gate, and where adjacent pipeline stages part, for the run records
 clock-tree-report:
 	$(call run_check,clock-tree,clock_tree_report.tcl,clock_tree.rpt)
+
+# Levels and delay of the scan enable tree in shift mode, for the run records
+scan-enable-report:
+	$(call run_check,scan-enable,scan_enable_report.tcl,scan_enable.rpt)
 
 # $(call expect_failure,CASE,SCRIPT,ENVIRONMENT,REASON): passes only when the check fails
 # and its verdict names REASON, so a crash or a missing file does not count as the failure.
