@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source $build_dir/outline.tcl
 read_checkpoint 11_hold_typical
-read_timing_setup
+read_timing_setup $build_dir/9_route_reference.txt
 
 # Utilization of the free area, taps left out as the floorplan's plan leaves them out
 set block [ord::get_db_block]

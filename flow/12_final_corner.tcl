@@ -9,7 +9,7 @@ switch $corner {
   default { error "no corner $corner" }
 }
 set_thread_count $thread_count
-read_timing_setup
+read_timing_setup $build_dir/9_route_reference.txt
 read_spef $build_dir/final.spef
 
 # The slow corner keeps the reports' old names

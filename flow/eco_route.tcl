@@ -48,3 +48,25 @@ proc repair_routed {repair} {
   global_route -end_incremental
   global_connect
 }
+
+# The scan enable tree above its trunks, held once the first routed repair has buffered it
+proc hold_scan_enable_tree {} {
+  set held 0
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend next [[$inst findITerm Y] getNet]
+          incr held
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "scan enable: $held cells above the trunks held"
+}

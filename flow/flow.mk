@@ -46,14 +46,14 @@ $(STAGE_STAMPS)/8_grt.sum: $(FLOW_BUILD)/7_cts.odb
 $(STAGE_STAMPS)/8_grt.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/7_cts.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/9_route.sum: $(FLOW_BUILD)/8_grt.odb
 $(STAGE_STAMPS)/9_route.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/8_grt.def $(FLOW_BUILD)/8_grt.guide $(PNR_HOOKS)
-$(STAGE_STAMPS)/10_setup.sum: $(FLOW_BUILD)/9_route.odb
-$(STAGE_STAMPS)/10_setup.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/11_hold_fast.sum: $(FLOW_BUILD)/10_setup.odb
-$(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/10_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast.odb
-$(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_hold_typical.odb
-$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl flow/12_final_corner.tcl $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/10_setup.sum: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/10_setup.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_fast.sum: $(FLOW_BUILD)/10_setup.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/10_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_hold_typical.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/12_final_corner.tcl $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -73,7 +73,17 @@ extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) -no_init -exit flow/ext
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb $(STAGE_STAMPS)/extract.sum
 	$(call extract,$(FLOW_BUILD)/$*.def,$@,$(FLOW_BUILD)/logs/extract_$*.log)
 
-$(FLOW_BUILD)/10_setup.odb: $(FLOW_BUILD)/9_route.spef
+# The register nearest the mean clock arrival at every corner, from which the routed stages
+# count the port budgets, as sign-off does
+ARRIVALS = $(FLOW_BUILD)/arrivals
+$(FLOW_BUILD)/9_route_reference.txt: $(FLOW_BUILD)/9_route.spef flow/clock_arrivals.tcl scripts/reference_register.py
+	FLOW_CORNER=ss $(PNR) -no_init -exit flow/clock_arrivals.tcl > $(FLOW_BUILD)/logs/arrivals_ss.log 2>&1 & slow=$$!; \
+	FLOW_CORNER=tt $(PNR) -no_init -exit flow/clock_arrivals.tcl > $(FLOW_BUILD)/logs/arrivals_tt.log 2>&1 & typical=$$!; \
+	FLOW_CORNER=ff $(PNR) -no_init -exit flow/clock_arrivals.tcl > $(FLOW_BUILD)/logs/arrivals_ff.log 2>&1 & fast=$$!; \
+	wait $$slow && wait $$typical && wait $$fast || { tail -5 $(FLOW_BUILD)/logs/arrivals_??.log; exit 1; }
+	python3 scripts/reference_register.py $(foreach corner,ss tt ff,--corner $(corner) $(ARRIVALS)/$(corner).txt $(ARRIVALS)/$(corner)_latency.txt) $@
+
+$(FLOW_BUILD)/10_setup.odb: $(FLOW_BUILD)/9_route.spef $(FLOW_BUILD)/9_route_reference.txt
 $(FLOW_BUILD)/11_hold_fast.odb: $(FLOW_BUILD)/10_setup.spef
 $(FLOW_BUILD)/11_hold_typical.odb: $(FLOW_BUILD)/11_hold_fast.spef
 

@@ -8,7 +8,7 @@ switch $hold_corner {
   tt { read_typical_views }
 }
 set_thread_count $thread_count
-read_timing_setup
+read_timing_setup $build_dir/9_route_reference.txt
 
 read_spef $build_dir/$hold_input.spef
 report_slack $build_dir/reports/${hold_stage}_before.txt

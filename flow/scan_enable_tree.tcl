@@ -143,11 +143,12 @@ foreach inst $held_cells {
   $inst setDoNotTouch 1
 }
 
-# Repairs leave the whole tree alone, the port's net included. With that net left free, the
-# repairs on the routed design strung up to 61 cells between the port and an SE pin (run r24).
-set_dont_touch [get_nets scan_en]
+# Repairs leave the tree below the root alone. The root's own net reaches every trunk across
+# the die, and one buffer drove it at 1.4 ns of slew once routed (run r25), which placement's
+# estimates did not show. So the root and its net stay free until the first repair on the
+# routed design, which then holds them too.
 foreach inst [$block getInsts] {
-  if {[string match scan_en_* [$inst getName]]} {
+  if {[regexp {^scan_en_(leaf|branch|trunk)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }

@@ -13,6 +13,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_advance_near 40
 set sram_clock_advance_far 60
+set sram_tap_window 15
+set clock_gate_cell ICGx1_ASAP7_75t_SL
 
 # Clock gates of the input registers tapped by arrival. Tapped 15 ps ahead at the tree,
 # they ended 21 to 39 ps ahead of the mean after routing (run r19), past the port
@@ -21,6 +23,7 @@ set sram_clock_advance_far 60
 set gate_clock_buffer BUFx4f_ASAP7_75t_L
 set gate_tap_tolerance 5
 set input_register_advance 0
+set port_register_window 15
 
 # Hold repair, with the kit's hold delay cells freed from the platform's pattern for it alone
 set hold_margin 0
@@ -44,10 +47,34 @@ proc repair_hold {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Timing set-up of the stages after the clock tree
-proc read_timing_setup {} {
+# Timing set-up of the stages after the clock tree. On the routed stages the port budgets
+# count from the register that sign-off takes, the one nearest the mean arrival at every
+# corner. Left to the SDC, a session that loads one corner picks the register nearest that
+# corner's mean, which at FF read input hold 6.6 ps better than sign-off (run r25).
+proc read_timing_setup {{reference_file ""}} {
   set ::clock_tree_built 1
   read_sdc $::func_sdc
+  if {$reference_file ne ""} {
+    set pin ""
+    foreach line [split [read [set channel [open $reference_file]]] "\n"] {
+      if {[lindex $line 0] eq "reference_pin"} {
+        set pin [lindex $line 1]
+      }
+    }
+    close $channel
+    if {$pin eq ""} {
+      error "no reference_pin in $reference_file"
+    }
+    set budgets $::build_dir/port_budgets_[pid].sdc
+    set channel [open $budgets w]
+    puts $channel "set outside \[list -clock clk -reference_pin \[get_pins {$pin}\]\]"
+    foreach part {header result config test} {
+      puts $channel "source [file dirname $::func_sdc]/$part.sdc"
+    }
+    close $channel
+    read_sdc $budgets
+    file delete $budgets
+  }
   set_propagated_clock [all_clocks]
   source $::wire_rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
