@@ -25,6 +25,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates in the tree's flavor. Left LVT under the SLVT buffers, the gated subtrees came
+# out uneven and result registers up to 45 ps behind the mean (runs r25b and x19).
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Register tree
 set cts_options {}
 if {[info exists ::pnr_cts_options]} {
@@ -108,11 +117,12 @@ proc nearest_tap {x y} {
   return $best
 }
 
-# Input registers ahead of the mean. The header's registers sit behind one clock gate in each
-# lane. Each of these gates takes its clock through a buffer of its own, from the tap that
-# brings its registers the input advance ahead of the ungated registers' mean, which cuts
-# the hold delay that every header input needs. Only these gates move: taps added to the
-# upper nets for every gate slowed the whole tree and spread it wider (trial on run r15).
+# Port registers at the mean. The header's registers sit behind one clock gate in each lane,
+# the result registers behind another. Each of these gates takes its clock through a buffer
+# of its own, from the tap that brings its registers the input advance ahead of the ungated
+# registers' mean: the header gates came late from the tree builder, and with the SLVT tree
+# the result gates 30 ps late (run r25). Only these gates move: taps added to the upper nets
+# for every gate slowed the whole tree and spread it wider (trial on run r15).
 proc registers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -152,6 +162,31 @@ proc takes_port {register} {
   }
   return 0
 }
+proc drives_port {register} {
+  foreach pin {QN Q} {
+    set iterm [$register findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
 proc mean_arrival {iterms} {
   set total 0.0
   set count 0
@@ -173,7 +208,7 @@ foreach inst [$block getInsts] {
     set port_registers 0
     foreach iterm $registers {
       dict set gated_registers [[$iterm getInst] getName] 1
-      incr port_registers [takes_port [$iterm getInst]]
+      incr port_registers [expr {[takes_port [$iterm getInst]] || [drives_port [$iterm getInst]]}]
     }
     lappend gates [list $inst $registers [expr {2 * $port_registers > [llength $registers]}]]
   }
@@ -254,7 +289,7 @@ foreach round {1 2 3} {
     $buffer_input disconnect
     $buffer_input connect [$best getNet]
     puts $gate_report [format "%-50s %4d registers%s: at %.1f ps for %.1f, tap %s" [$inst getName] [llength $registers] \
-      [expr {$input_domain ? " (inputs)" : ""}] $register_mean $target [tap_name $best]]
+      [expr {$input_domain ? " (ports)" : ""}] $register_mean $target [tap_name $best]]
   }
 }
 estimate_parasitics -placement
@@ -263,10 +298,80 @@ puts $gate_report [format "after the taps: ungated register mean %.1f ps" $ungat
 foreach gate $gates {
   lassign $gate inst registers input_domain
   puts $gate_report [format "%-50s %4d registers%s: %+.1f ps from the ungated mean" [$inst getName] [llength $registers] \
-    [expr {$input_domain ? " (inputs)" : ""}] [expr {[mean_arrival $registers] - $ungated_mean}]]
+    [expr {$input_domain ? " (ports)" : ""}] [expr {[mean_arrival $registers] - $ungated_mean}]]
 }
 close $gate_report
 puts "clock gates: $gate_index gates of input registers tapped by arrival"
+
+# Port registers that the tree left far from the mean move to another leaf of their own
+# gate's subtree, or of the ungated tree. A result register alone on a leaf ended 45 ps
+# behind the mean (run r25c), past the port registers' window.
+proc taps_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      lappend found $output {*}[taps_below [$output getNet]]
+    }
+  }
+  return $found
+}
+set moved 0
+set port_report [open $build_dir/reports/7_cts_port_registers.txt w]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || !([takes_port $inst] || [drives_port $inst])} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set arrival [clock_arrival [tap_name $clock_pin]]
+  if {$arrival eq "" || abs($arrival - $ungated_mean) <= $port_register_window} {
+    continue
+  }
+  # The root of its subtree: the gate above it, else the clock port's net
+  set net [$clock_pin getNet]
+  set root ""
+  while {$root eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set root [[$block findBTerm clk] getNet]
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set root $net
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  lassign [pin_center $clock_pin] x y
+  set best ""
+  set best_cost 1e9
+  foreach tap [taps_below $root] {
+    set tap_arrival [clock_arrival [tap_name $tap]]
+    if {$tap_arrival eq ""} {
+      continue
+    }
+    lassign [pin_center $tap] tap_x tap_y
+    # A leaf's registers sit about 5 ps after its buffer's output
+    set cost [expr {abs($tap_arrival + 5.0 - $ungated_mean) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best ne "" && [$best getNet] ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect [$best getNet]
+    incr moved
+    puts $port_report [format "%-60s %+.1f ps from the mean, moved to %s" [$inst getName] [expr {$arrival - $ungated_mean}] \
+      [tap_name $best]]
+  }
+}
+close $port_report
+puts "port registers: $moved moved to a leaf nearer the mean arrival"
 
 # Channels: the mouth on the spine and the island at the tier boundary
 set channels {}
@@ -351,48 +456,36 @@ for {set index 0} {$index < [llength $channels]} {incr index} {
     foreach pin $loads {
       $pin connect $net
     }
-    lappend branches [list $kind $index [$driver findITerm A] [lindex $loads 0] $channel_x $mouth_y]
+    lappend branches [list $kind $index [$driver findITerm A] $loads $channel_x $mouth_y]
   }
 }
-# Pins that face the west band rather than a channel get a buffer in the band beside
-# them, one for each tier
-set band_pins(near) {}
-set band_pins(far) {}
+# Pins that face the west band rather than a channel get a buffer in the band beside each
+# of them. One buffer for each tier, at the middle of its pins, left the four pins of a tier
+# 83 ps apart (run r25c).
+set band_index 0
 foreach pin $sram_pins {
-  if {[$pin getNet] eq "NULL"} {
-    lassign [pin_center $pin] x y
-    if {$x > $band + $channel_width} {
-      error "SRAM clock pin of [[$pin getInst] getName] at ($x, $y) faces neither a channel nor the band"
-    }
-    set tier_boundary [expr {$y < $spine_bottom ? [lindex $south_tier_bottom 1] : [lindex $north_tier_bottom 1]}]
-    if {$y < $spine_bottom} {
-      set kind [expr {$y >= $tier_boundary ? "near" : "far"}]
-    } else {
-      set kind [expr {$y < $tier_boundary ? "near" : "far"}]
-    }
-    lappend band_pins($kind) $pin
-  }
-}
-foreach kind {near far} {
-  set loads $band_pins($kind)
-  if {[llength $loads] == 0} {
+  if {[$pin getNet] ne "NULL"} {
     continue
   }
-  set sum_y 0.0
-  foreach pin $loads {
-    set sum_y [expr {$sum_y + [lindex [pin_center $pin] 1]}]
+  lassign [pin_center $pin] x y
+  if {$x > $band + $channel_width} {
+    error "SRAM clock pin of [[$pin getInst] getName] at ($x, $y) faces neither a channel nor the band"
+  }
+  set tier_boundary [expr {$y < $spine_bottom ? [lindex $south_tier_bottom 1] : [lindex $north_tier_bottom 1]}]
+  if {$y < $spine_bottom} {
+    set kind [expr {$y >= $tier_boundary ? "near" : "far"}]
+  } else {
+    set kind [expr {$y < $tier_boundary ? "near" : "far"}]
   }
   set x [expr {$band - 2.0}]
-  set y [expr {$sum_y / [llength $loads]}]
-  set driver [odb::dbInst_create $block $sram_buffer_master sram_clock_band_$kind]
+  set driver [odb::dbInst_create $block $sram_buffer_master sram_clock_band_$band_index]
   $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $driver setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_band_${kind}_net]
+  set net [odb::dbNet_create $block sram_clock_band_${band_index}_net]
   [$driver findITerm Y] connect $net
-  foreach pin $loads {
-    $pin connect $net
-  }
-  lappend branches [list $kind band [$driver findITerm A] [lindex $loads 0] $x $y]
+  $pin connect $net
+  lappend branches [list $kind band$band_index [$driver findITerm A] [list $pin] $x $y]
+  incr band_index
 }
 
 # Each branch taps the tree where its SRAMs then see the mean register arrival less the
@@ -408,22 +501,31 @@ puts [format "mean register clock arrival %.1f ps" $register_arrival]
 set report [open $build_dir/reports/7_cts_sram_clocks.txt w]
 puts $report [format "mean register clock arrival %.1f ps at SS, placement parasitics" $register_arrival]
 foreach branch $branches {
-  lassign $branch kind index input load x y
+  lassign $branch kind index input loads x y
   set tap_arrival [clock_arrival [tap_name [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]]
-  set own_delay [expr {[clock_arrival [tap_name $load]] - $tap_arrival}]
+  # The branch's delay to the mean of its pins: the band's branches run along a tier, and
+  # timed to their first pin they put the nearest group table macro 124 ps ahead (run x16).
+  set own_delay [expr {[mean_arrival $loads] - $tap_arrival}]
   set wanted [expr {$register_arrival - [set ::sram_clock_advance_$kind] - $own_delay}]
+  # Taps up to sram_tap_window ahead of the wanted time first: the nearest tap at any
+  # time put the group table's clock 114 ps ahead of its registers (run r25).
   set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign [pin_center $tap] tap_x tap_y
-    set arrival [clock_arrival [tap_name $tap]]
-    if {$arrival eq "" || $arrival > $wanted} {
-      continue
+  foreach window [list $sram_tap_window 1e9] {
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign [pin_center $tap] tap_x tap_y
+      set arrival [clock_arrival [tap_name $tap]]
+      if {$arrival eq "" || $arrival > $wanted || $arrival < $wanted - $window} {
+        continue
+      }
+      set cost [expr {($wanted - $arrival) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+      if {$cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+      }
     }
-    set cost [expr {($wanted - $arrival) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
