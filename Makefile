@@ -27,6 +27,8 @@ help:
 	@echo "make synth            synthesis of the full design"
 	@echo "make place            floorplan, macros, pins, power grid, scan swap and placement"
 	@echo "make layout           placement, clock tree, routing, fill, final netlist, parasitics and GDS"
+	@echo "make final            placement, clock tree, routing, repair, fill and final netlist"
+	@echo "make final-timing     final parasitics and timing at SS, TT and FF"
 	@echo "make unit             unit testbenches in the simulator"
 	@echo "make bench            sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make lanes            the project's own testbench runs at LANES = 2 and 3"
@@ -74,8 +76,8 @@ lanes:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The routed layout and its hand-off files
-layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+# The routed layout, its parasitics, final timing and GDS
+layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FINAL_TIMING)
 
 # Sign-off checks on the routed design: illegal macros, unconnected supplies, unrouted nets,
 # router faults and slack. Misses that signoff/pending lists leave the verdict PARTIAL; any
@@ -90,7 +92,7 @@ OWN_CHECKS := unit lanes check-floorplan-routed check-floorplan-notch-wire check
               scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
               bank-group-table latency latency-wrong equiv-synth equiv-wrong hold-buffers
 
-own-checks: $(FLOW_BUILD)/final.odb
+own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "--- $$check: passed"; \

@@ -10,7 +10,7 @@ export FLOW_BUILD NETLIST FUNC_SDC
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_setup 11_hold_fast 11_hold_typical 12_final
 
 .PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong \
-        check-floorplan-routed check-floorplan-notch-wire clean-flow readme-picture FORCE
+        check-floorplan-routed check-floorplan-notch-wire clean-flow readme-picture final-timing FORCE
 
 place: $(PLACED_DEF) $(PLACED_PNG)
 floorplan: $(FLOW_BUILD)/4_pdn.odb
@@ -53,7 +53,7 @@ $(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl flow/ec
 $(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast.odb
 $(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_hold_typical.odb
-$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl flow/12_final_corner.tcl $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
 $(STAGE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(STAGE_STAMPS)
@@ -77,17 +77,24 @@ $(FLOW_BUILD)/10_setup.odb: $(FLOW_BUILD)/9_route.spef
 $(FLOW_BUILD)/11_hold_fast.odb: $(FLOW_BUILD)/10_setup.spef
 $(FLOW_BUILD)/11_hold_typical.odb: $(FLOW_BUILD)/11_hold_fast.spef
 
-# The last stage writes the final database, DEF and netlist under fixed names, then the
-# parasitics and a timing report at each corner
-$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum $(STAGE_STAMPS)/extract.sum
+# The last stage writes the final database, DEF and netlist under fixed names. Its parasitics
+# and timing follow apart, since the GDS, the routed checks and the proof need neither.
+$(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(PNR) -no_init -exit flow/12_final.tcl > $(FLOW_BUILD)/logs/12_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/12_final.log; exit 1; }
-	$(call extract,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.spef,$(FLOW_BUILD)/logs/extract_final.log)
-	FLOW_CORNER=ss $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_ss.log 2>&1 & slow=$$!; \
-	FLOW_CORNER=tt $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_tt.log 2>&1 & typical=$$!; \
-	FLOW_CORNER=ff $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_ff.log 2>&1 & fast=$$!; \
-	wait $$slow && wait $$typical && wait $$fast || { tail -5 $(FLOW_BUILD)/logs/12_final_??.log; exit 1; }
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# Final timing at SS, TT and FF, one session after another
+FINAL_TIMING := $(FLOW_BUILD)/reports/12_final.txt $(FLOW_BUILD)/reports/12_final_tt.txt $(FLOW_BUILD)/reports/12_final_ff.txt
+final_corner  = FLOW_CORNER=$(1) $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_$(1).log 2>&1 \
+                  || { tail -5 $(FLOW_BUILD)/logs/12_final_$(1).log; exit 1; }
+
+final-timing: $(FINAL_TIMING)
+
+$(FINAL_TIMING) &: $(FLOW_BUILD)/final.spef flow/12_final_corner.tcl flow/settings.tcl
+	$(call final_corner,ss)
+	$(call final_corner,tt)
+	$(call final_corner,ff)
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.
 $(FLOW_BUILD)/pictures/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl
