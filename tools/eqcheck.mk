@@ -3,8 +3,12 @@
 EQUIV_DIR        := build/equiv
 EQUIV_NETLIST    ?= build/flow/final.v
 EQUIV_WRONG_CASE ?= tests/cases/equiv_and_to_or.txt
-EQUIV_BUDGET_S   ?= 1200
 EQUIV_THREADS    ?= 4
+
+# The search, which climbs the ladder of synthesis stages, gets about 70% of budget_wall_s, and
+# a starved checker ends undecided past it (848 s of 1,200 in CI at 60f2044). Alone the proof
+# takes under a minute, so the rest of the budget serves only a loaded machine.
+EQUIV_BUDGET_S   ?= 2400
 
 # The flow's netlist is compared in functional mode, with shift held off and the chain outputs
 # left out of both designs
