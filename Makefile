@@ -21,6 +21,13 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 BENCH_FILES    := tb/ecmp_model_pkg.sv tb/ecmp_driver_pkg.sv tb/ecmp_bench.sv
 
+# Cores of the sign-off calls below; empty takes every core
+BENCH_JOBS     ?=
+EARLY_JOBS     ?=
+ROUTING_JOBS   ?=
+ROUTED_JOBS    ?=
+signoff_jobs    = $(if $(1),-j $(1))
+
 .PHONY: help test unit bench lanes early layout routed-checks own-checks hold-buffers signoff release
 
 help:
@@ -59,7 +66,7 @@ unit:
 
 # Sign-off function checks on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage $(call signoff_jobs,$(BENCH_JOBS)) --out build/signoff-bench
 
 # The project's own runs at other lane counts
 lanes:
@@ -74,7 +81,7 @@ lanes:
 
 # Sign-off early checks on the placed design
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) $(call signoff_jobs,$(EARLY_JOBS))
 
 # The routed layout, its parasitics, final timing and GDS
 layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FINAL_TIMING)
@@ -83,8 +90,13 @@ layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FINAL_TIMING)
 # router faults and slack. Misses that signoff/pending lists leave the verdict PARTIAL; any
 # other fails. Unconstrained endpoints and constraints that match nothing are judged by the
 # early checks on the placed design, since the same audit on the routed one took two hours.
+# The routing check runs in a sign-off call of its own beside the others: in one call, its
+# strips waited about 6 minutes for the memory that the six timing runs held (CI at 60f2044).
 routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack --out build/signoff-routed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing $(call signoff_jobs,$(ROUTING_JOBS)) --out build/signoff-routing \
+	  > build/signoff-routing.log 2>&1 & routing=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only macros,grid,slack $(call signoff_jobs,$(ROUTED_JOBS)) --out build/signoff-routed; \
+	status=$$?; wait $$routing || status=1; cat build/signoff-routing.log; exit $$status
 
 # The project's own checks on the final layout and netlist, each seen to fail on a bad input,
 # with the unit testbenches and the runs at other lane counts
@@ -114,22 +126,65 @@ release:
 	@[ -r $(FLOW_BUILD)/final.gds ] && [ -r build/handoff/func.sdc ] || { echo "release: make signoff builds the layout and the views first"; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff-release
 
-# What CI runs, each step judged on its own, with one closing count: the RTL checks, the
-# early checks and the floorplan check on the placed design, the flow through detailed
-# routing and repair with its sign-off checks, and the proof of the last netlist
-TEST_STEPS := bench synth place check-floorplan check-floorplan-wrong early layout routed-checks equiv-netlist
+# What CI runs, each step judged on its own with its log in build/test, and one closing count
+TEST_STEPS := bench synth place check-floorplan check-floorplan-wrong early final routed-checks equiv-netlist final-timing
+TEST_DIR   := build/test
+
+# Steps that must pass first
+TEST_NEEDS_place                 := synth
+TEST_NEEDS_check-floorplan       := place
+TEST_NEEDS_check-floorplan-wrong := place
+TEST_NEEDS_early                 := place
+TEST_NEEDS_final                 := place
+TEST_NEEDS_routed-checks         := final
+TEST_NEEDS_equiv-netlist         := final
+TEST_NEEDS_final-timing          := final
+
+# Steps that must only end first, passed or not. They keep CI near 14 threads beside the
+# flow's 8, and the proof off the early checks, since a starved proof ends undecided (CI at 60f2044).
+TEST_AFTER_check-floorplan-wrong := check-floorplan
+TEST_AFTER_early                 := check-floorplan-wrong
+TEST_AFTER_equiv-netlist         := early
+TEST_AFTER_final-timing          := equiv-netlist
+
+# Sign-off cores by step
+TEST_FLAGS_bench         := BENCH_JOBS=3
+TEST_FLAGS_early         := EARLY_JOBS=3
+TEST_FLAGS_routed-checks := ROUTING_JOBS=4 ROUTED_JOBS=4
+
+# Files that earlier steps built. A step takes them as they stand (make -o), so that two steps
+# side by side never remake or restamp one file. Where a step builds on the final database it
+# is given that stage's stamp rather than the database, whose date the GDS and the final
+# parasitics still need to be remade after it.
+TEST_GIVEN_place                 := $(SYNTH_NETLIST)
+TEST_GIVEN_check-floorplan       := $(PLACED_DEF)
+TEST_GIVEN_check-floorplan-wrong := $(PLACED_DEF)
+TEST_GIVEN_early                 := $(PLACED_DEF)
+TEST_GIVEN_final                 := $(FLOW_BUILD)/6_place.odb
+TEST_GIVEN_routed-checks         := $(STAGE_STAMPS)/12_final.sum
+TEST_GIVEN_equiv-netlist         := $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+TEST_GIVEN_final-timing          := $(STAGE_STAMPS)/12_final.sum
+
+$(foreach step,$(TEST_STEPS),$(eval $(TEST_DIR)/$(step).status: \
+  $(patsubst %,$(TEST_DIR)/%.status,$(TEST_NEEDS_$(step)) $(TEST_AFTER_$(step)))))
+
+# One line as each step ends, in seconds from the start; the logs follow in step order
+$(TEST_DIR)/%.status: FORCE
+	@mkdir -p $(TEST_DIR); start=$$(date +%s); unmet=""; \
+	for need in $(TEST_NEEDS_$*); do grep -qsx passed $(TEST_DIR)/$$need.status || unmet="$$unmet $$need"; done; \
+	if [ -n "$$unmet" ]; then echo "not run: needs$$unmet, which did not pass" > $(TEST_DIR)/$*.log; echo FAILED > $@; \
+	elif $(MAKE) --no-print-directory $* $(addprefix -o ,$(TEST_GIVEN_$*)) $(TEST_FLAGS_$*) > $(TEST_DIR)/$*.log 2>&1; \
+	then echo passed > $@; else echo FAILED > $@; fi; \
+	origin=$${TEST_START:-$$start}; echo "--- $*: $$(cat $@) ($$((start - origin)) to $$(($$(date +%s) - origin)) s)"
 
 test:
-	@mkdir -p build/test
-	@passed=0; failed=0; \
+	@rm -rf $(TEST_DIR)
+	@TEST_START=$$(date +%s) $(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(patsubst %,$(TEST_DIR)/%.status,$(TEST_STEPS)); \
+	passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step 2>&1 | tee build/test/$$step.log; \
-	     [ $${PIPESTATUS[0]} -eq 0 ]; then \
-	    echo "--- $$step: passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "--- $$step: FAILED"; failed=$$((failed + 1)); \
-	  fi; \
+	  echo "=== $$step"; cat $(TEST_DIR)/$$step.log 2>/dev/null; \
+	  if grep -qsx passed $(TEST_DIR)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "--- $$step: $$(cat $(TEST_DIR)/$$step.status 2>/dev/null || echo 'FAILED, no verdict')"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
