@@ -91,7 +91,7 @@ layout: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FINAL_TIMING)
 # other fails. Unconstrained endpoints and constraints that match nothing are judged by the
 # early checks on the placed design, since the same audit on the routed one took two hours.
 # The routing check runs in a sign-off call of its own beside the others: in one call, its
-# strips waited about 6 minutes for the memory that the six timing runs held (CI at 60f2044).
+# strips waited 7 minutes for the memory that the six timing runs held (CI at 60f2044).
 routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only routing $(call signoff_jobs,$(ROUTING_JOBS)) --out build/signoff-routing \
 	  > build/signoff-routing.log 2>&1 & routing=$$!; \

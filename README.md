@@ -230,28 +230,39 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
     make test        # what CI runs (see below)
     make layout      # synthesis and the flow to the routed database, netlist, SPEF and GDS
+    make final       # the same without the final SPEF, timing and GDS
     make own-checks  # the project's own checks on the final layout and netlist
     make handoff     # the hand-off views in build/handoff
     make signoff     # layout, own checks, hand-off views and the whole sign-off run (8 cores)
     make release     # the release bars on what make signoff built
 
-`make test` runs what the specification's CI lists: the sign-off function
-checks (lock, design, bench, mutants, coverage), synthesis, placement with the
-floorplan check and its failing case, the sign-off early checks on the placed
-design, the flow through detailed routing and the routed repairs to GDS, the
-sign-off checks of the routed design (macros, grid, routing, slack; a miss
-that `signoff/pending` does not list fails), and the equivalence proof of the
-final netlist. It ends with a line `N passed, N failed`. `.ci/run` from a
-fresh clone with an empty HOME, at commit `60f2044` (whose `make test` inputs equal those of
-release 1.1), ran beside the release run and ended with 8 passed and 1 failed after
-4,840 s (81 minutes, on a machine loaded by the release run and a second
-sign-off draw). The failing step was the own equivalence proof of the final
-netlist, which ended undecided when its search used up its share of the
-1,200 s budget (at 848 s); an undecided proof counts as a failure. Run
-again alone in that clone, the step proved the netlist equivalent in 50 s. At `cbba395` for release 1.0 CI took 2,129 s
-(35 minutes); the flow alone now takes 8 minutes more. The unit and lane runs and every
-other own check run in `make own-checks`, which `make signoff` runs too. The
-whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
+`make test` runs what the specification's CI lists, in ten steps: the sign-off
+function checks (`bench`: lock, design, bench, mutants, coverage), synthesis,
+placement with the floorplan check and its failing case, the sign-off early
+checks on the placed design, the flow through routing, repair and the final
+netlist (`final`), the sign-off checks of the routed design (macros, grid,
+routing, slack; a miss that `signoff/pending` does not list fails), the
+equivalence proof of the final netlist, and the final parasitics and timing at
+SS, TT and FF (`final-timing`). A step starts once the steps it needs have
+passed: the bench beside synthesis and the flow, the early checks beside the
+flow, and the routed checks, the proof and the final timing once the final
+netlist is written. The routing check runs in a sign-off call of its own beside
+the other routed checks. Each sign-off call gets its cores (3 for the bench
+and the early checks, 4 for each routed call), so CI stays near 14 threads
+with the flow's 8; the proof waits for the early checks, and the final timing
+for the proof. Each step is judged on its own and logs to
+`build/test/STEP.log`, and a step whose needs failed fails unrun. A line
+reports each step as it ends, the logs follow in step order, and the run closes
+with `N passed, N failed`, failing if any step failed.
+
+`.ci/run` from a clean build at `de9c16c`, pinned to 8 of the 15 cores beside
+other work, passed 10 of 10 steps in 1,853 s. At `60f2044`, with the steps one
+after another, it took 4,840 s beside the release run, and the proof of the
+final netlist ended undecided at 848 s of its 1,200 s budget; the budget is
+now 2,400 s ([tools/](tools/README.rst), Equivalence).
+[runs/ci-time.rst](runs/ci-time.rst) has both runs. The unit and lane runs and
+every other own check run in `make own-checks`, which `make signoff` runs too.
+The whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
 flow 14 minutes of it, against 6 for 1.0, mostly for the open extractor's four
 runs on the routed stages). Build products go to `build/`; a stage reruns only
 when the content of its inputs changes.
@@ -271,7 +282,7 @@ when the content of its inputs changes.
 | 9 detailed route | on the global route's guides |
 | 10 setup | on the open extractor's parasitics: slew, setup and hold repair at SS |
 | 11 hold | hold repair at FF, then at TT, each on fresh parasitics in a session of its own, only where an end misses 8 ps, with the kit's hold delay cells |
-| 12 final | filler, final database, DEF and netlist; parasitics, timing at SS, TT and FF, and utilization; `make gds` merges the cells' layouts |
+| 12 final | filler, final database, DEF and netlist (`make final`); parasitics and timing at SS, TT and FF (`make final-timing`), and utilization; `make gds` merges the cells' layouts |
 
 This is a flat design, so flat timing across a hierarchy does not apply.
 
