@@ -500,40 +500,54 @@ puts [format "mean register clock arrival %.1f ps" $register_arrival]
 
 set report [open $build_dir/reports/7_cts_sram_clocks.txt w]
 puts $report [format "mean register clock arrival %.1f ps at SS, placement parasitics" $register_arrival]
-foreach branch $branches {
-  lassign $branch kind index input loads x y
-  set tap_arrival [clock_arrival [tap_name [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]]]
-  # The branch's delay to the mean of its pins: the band's branches run along a tier, and
-  # timed to their first pin they put the nearest group table macro 124 ps ahead (run x16).
-  set own_delay [expr {[mean_arrival $loads] - $tap_arrival}]
-  set wanted [expr {$register_arrival - [set ::sram_clock_advance_$kind] - $own_delay}]
-  # Taps up to sram_tap_window ahead of the wanted time first: the nearest tap at any
-  # time put the group table's clock 114 ps ahead of its registers (run r25).
-  set best ""
-  foreach window [list $sram_tap_window 1e9] {
+
+# Rounds: each branch's pins are timed where they stand, and a branch that misses its target
+# by more than the tolerance moves to the tap that makes up the miss. Picked in one step from
+# the delay measured on a first tap, the SRAM clocks missed by up to 60 ps, since the wire
+# from the new tap was not counted (runs r25c and x19).
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  set register_arrival [mean_register_arrival]
+  set moved 0
+  foreach branch $branches {
+    lassign $branch kind index input loads x y
+    set target [expr {$register_arrival - [set ::sram_clock_advance_$kind]}]
+    set miss [expr {[mean_arrival $loads] - $target}]
+    if {$round > 1 && abs($miss) <= $sram_tap_tolerance} {
+      continue
+    }
+    set driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set wanted [expr {[clock_arrival [tap_name $driver]] - $miss}]
+    set best ""
     set best_cost 1e9
     foreach tap $taps {
-      lassign [pin_center $tap] tap_x tap_y
       set arrival [clock_arrival [tap_name $tap]]
-      if {$arrival eq "" || $arrival > $wanted || $arrival < $wanted - $window} {
+      if {$arrival eq "" || abs($arrival - $wanted) > $sram_tap_window} {
         continue
       }
-      set cost [expr {($wanted - $arrival) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+      lassign [pin_center $tap] tap_x tap_y
+      set cost [expr {abs($wanted - $arrival) + 0.2 * (abs($tap_x - $x) + abs($tap_y - $y))}]
       if {$cost < $best_cost} {
         set best $tap
         set best_cost $cost
       }
     }
-    if {$best ne ""} {
-      break
+    if {$best eq "" || [$best getNet] eq [$input getNet]} {
+      continue
     }
+    $input disconnect
+    $input connect [$best getNet]
+    incr moved
   }
-  if {$best eq ""} {
-    error "no tap early enough for the $kind SRAM clocks of channel $index"
-  }
-  $input disconnect
-  $input connect [$best getNet]
-  puts $report [format "channel %s %s: branch delay %.1f ps, tap %s" $index $kind $own_delay [tap_name $best]]
+  puts $report [format "round %d: register mean %.1f ps, %d branches moved" $round $register_arrival $moved]
+}
+estimate_parasitics -placement
+set register_arrival [mean_register_arrival]
+foreach branch $branches {
+  lassign $branch kind index input loads x y
+  set driver [lindex [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  puts $report [format "channel %s %s: pins %+.1f ps from the register mean, tap %s" $index $kind \
+    [expr {[mean_arrival $loads] - $register_arrival}] [tap_name $driver]]
 }
 
 # The branches are wired by hand, so repairs keep them as they are

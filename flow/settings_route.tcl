@@ -13,7 +13,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_advance_near 40
 set sram_clock_advance_far 60
-set sram_tap_window 15
+set sram_tap_window 30
+set sram_tap_tolerance 8
 set clock_gate_cell ICGx1_ASAP7_75t_SL
 
 # Clock gates of the input registers tapped by arrival. Tapped 15 ps ahead at the tree,
