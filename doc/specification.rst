@@ -530,9 +530,11 @@ more to spare at placement (run r11). Each island keeps a place free for its
 clock buffer while the logic is placed.
 
 The header's input registers sit behind one clock gate in each lane, and the
-tree builder hung those gates late. Each of the four gates takes its clock
-through a buffer of its own from the tap that brings its registers to the mean
-arrival of the ungated registers. The repairs after the tree delay the ungated
+result registers behind another. The tree builder hung those gates late. Each
+of the eight gates takes its clock through a buffer of its own from the tap
+that brings its registers to the mean arrival of the ungated registers, and a
+port register that the tree still leaves more than 15 ps from the mean moves to
+a leaf of its own gate's subtree nearer the mean. The repairs after the tree delay the ungated
 registers a little more, so the header and configuration input registers end
 9 ps ahead of the mean on average, from 23 ps ahead to 17 ps behind (run r21).
 Ahead is the safe side for hold: an input's hold check counts
@@ -542,11 +544,46 @@ the mean. A target 15 ps ahead at the tree put them 20 to 40 ps ahead after
 routing (run r19), past the window of 5% of the period (33.9 ps) that the port
 registers must keep at every corner.
 
+The register tree is built by the tree builder from the east root with SLVT
+buffers (BUFx16f and BUFx12f), at most 32 registers a leaf within 30 um, and
+the 76 clock gates take the SLVT ICGx1 before it is built. The tree is 9 to 12
+levels deep, because the builder hangs each gate well up the tree and balances
+the three to five levels below a large gate (up to 769 registers) against the
+ungated registers. With LVT buffers the registers sat 419 ps after the port at
+SS (run r24), with SLVT about 355 ps (run r25a). The lower insertion also lowers
+the derates that every input pays on hold, since an input's hold check gets no
+credit for the clock path it shares with its register. Gates copied beside
+groups of 32 registers did not make the tree shallower: the builder reached the
+copies as early as the gates and padded below them (run x13). With LVT gates
+under the SLVT buffers the gated subtrees came out uneven, and result
+registers ended up to 49 ps behind the mean (runs r25b and r25c).
+
+The SRAM branches are tapped in rounds. Each round times every branch's pins
+where they stand and moves a branch that misses its target by more than 8 ps
+to the tap that makes up the miss. Picked in one step, from the branch's delay
+on a first tap, the wire from the chosen tap went uncounted, and the group
+table's clock ended up to 124 ps ahead of its registers (runs r25c, x17 and
+x20). Each band-facing group table macro has a clock buffer of its own, since
+one buffer for each tier left the four pins 83 ps apart.
+
 Once the tree is built, each scan chain is put in the order of its clock leaves,
 keeping its flops, so that a shift step crosses from one leaf to another only
 where the chain moves on (about 1,500 such steps in all, against about 10,000
-when stitched by location alone, run r21). The scan enable's buffer tree is built on the
-timing-driven placement.
+when stitched by location alone, run r21).
+
+``scan_en`` reaches its 22,245 SE pins (the scan flops' and the clock gates')
+through a tree of its own: a leaf buffer for at most 16 pins in a 10 um tile, a
+branch buffer for at most 16 leaves in a 60 um tile, a trunk buffer for at most 8
+branches in a 160 um tile, and a root beside the port. It is built on the
+timing-driven placement, which must leave the port's net alone: there it strung
+inverter pairs along ``scan_en`` before the tree was built, the tree found two
+loads, and the repairs drove the pins through chains of up to 61 cells, 3.9 ns
+at SS (run r24). The tree below the trunks is held from every repair. The root's
+net spans the die, so the first repair on the routed design buffers it on the
+extracted wires and then holds it too. The repairs therefore cannot string a
+chain along the enable. Every SE pin sits behind four levels of the tree and
+the few buffers that the routed repair puts above the trunks, and the farthest
+is reached well inside 1.5 ns at SS (the release record gives the figures).
 
 Hold is repaired with the kit's hold delay cells, only where an end misses its
 margin: at SS on the global routes, then on the extracted routed design at SS,
@@ -555,9 +592,14 @@ Sign-off asks for 5 ps of hold at every corner and the routed repairs aim at
 8 ps, because the rerouting and repairs after each of them took up to 2 ps off
 it (run r24). ``scan_en``'s case analysis is lifted for these repairs. Shift
 mode times ``scan_en`` with the same early edge as the functional mode's test
-budget, 0 ps from the mean arrival, so the same repairs cover the enable tree
-and the scan paths. The routed design is extracted by the open extractor with
-the kit's rules and via resistances, as sign-off extracts it. The router's own
+budget, 0 ps from the mean arrival, so the same repairs cover the scan paths,
+and the enable tree's own delay covers the SE pins' hold. The routed design is extracted by the open extractor with
+the kit's rules and via resistances, as sign-off extracts it. Its stages count
+the port budgets from the register that sign-off takes, the one nearest the mean
+arrival at every corner, found from each corner's arrivals on the routed design.
+A session that loads one corner otherwise takes the register nearest that
+corner's mean, and with the SLVT tree that read input hold at FF 6.6 ps better
+than sign-off (run r25a). The router's own
 extractor read about 10% less capacitance on the clock nets, and hold 4.7 ps
 better than sign-off at FF on the same layout (run r21).
 

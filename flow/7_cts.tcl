@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates in the tree's flavor. Left LVT under the SLVT buffers, the gated subtrees came
-# out uneven and result registers up to 45 ps behind the mean (runs r25b and x19).
+# out uneven and result registers up to 45 ps behind the mean (runs r25b and r25c).
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -121,7 +121,7 @@ proc nearest_tap {x y} {
 # the result registers behind another. Each of these gates takes its clock through a buffer
 # of its own, from the tap that brings its registers the input advance ahead of the ungated
 # registers' mean: the header gates came late from the tree builder, and with the SLVT tree
-# the result gates 30 ps late (run r25). Only these gates move: taps added to the upper nets
+# the result gates 30 ps late (run r25b). Only these gates move: taps added to the upper nets
 # for every gate slowed the whole tree and spread it wider (trial on run r15).
 proc registers_below {net} {
   set found {}
@@ -504,7 +504,7 @@ puts $report [format "mean register clock arrival %.1f ps at SS, placement paras
 # Rounds: each branch's pins are timed where they stand, and a branch that misses its target
 # by more than the tolerance moves to the tap that makes up the miss. Picked in one step from
 # the delay measured on a first tap, the SRAM clocks missed by up to 60 ps, since the wire
-# from the new tap was not counted (runs r25c and x19).
+# from the new tap was not counted (runs r25c, x17 and x20).
 foreach round {1 2 3 4} {
   estimate_parasitics -placement
   set register_arrival [mean_register_arrival]

@@ -144,7 +144,7 @@ foreach inst $held_cells {
 }
 
 # Repairs leave the tree below the root alone. The root's own net reaches every trunk across
-# the die, and one buffer drove it at 1.4 ns of slew once routed (run r25), which placement's
+# the die, and one buffer drove it at 1.4 ns of slew once routed (run r25a), which placement's
 # estimates did not show. So the root and its net stay free until the first repair on the
 # routed design, which then holds them too.
 foreach inst [$block getInsts] {

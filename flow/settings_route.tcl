@@ -3,7 +3,7 @@
 # Clock tree
 set clock_wire_layer M5
 # SLVT buffers: the tree is 10 to 12 levels deep, and LVT put the registers 419 ps after
-# the port at SS (run r24), against 355 ps with SLVT (run r25). About 1,300 cells, well
+# the port at SS (run r24), against 355 ps with SLVT (run r25a). About 1,300 cells, well
 # inside the SLVT share.
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -51,7 +51,7 @@ proc repair_hold {margin} {
 # Timing set-up of the stages after the clock tree. On the routed stages the port budgets
 # count from the register that sign-off takes, the one nearest the mean arrival at every
 # corner. Left to the SDC, a session that loads one corner picks the register nearest that
-# corner's mean, which at FF read input hold 6.6 ps better than sign-off (run r25).
+# corner's mean, which at FF read input hold 6.6 ps better than sign-off (run r25a).
 proc read_timing_setup {{reference_file ""}} {
   set ::clock_tree_built 1
   read_sdc $::func_sdc
