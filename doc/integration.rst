@@ -5,7 +5,7 @@ Maardu-ECMP integration notes
 between the header parser and the rewrite stage. It is a flat hard block in
 ASAP7 with a notch in its north-east corner, so that the neighbouring meter
 block's SRAM stack can sit there. The figures below are read from the final
-layout of release 1.1 (run r24), as ``make signoff`` built it from a clean
+layout of release 1.2 (run r25), as ``make signoff`` built it from a clean
 clone.
 
 Views
@@ -136,9 +136,9 @@ An output budget is the time left to the receiver before the next edge. In
 functional mode ``scan_en`` must be low. The hand-off SDC files name one
 register as the reference pin of every budget, so that a flat chip timing
 run sees the same budgets. It is the register whose clock arrival lies
-nearest the mean at every corner (``g_lane[3].u_lane.destination_h0[120]$_DFF_P_``),
-0.1 ps after the mean at SS, 0.1 ps before at TT and 0.1 ps after at FF, as
-``make handoff`` reads it on the final layout.
+nearest the mean at every corner (``g_lane[1].u_registers.locator_prefix[694]$_SDFFE_PP0P_``),
+at the mean at SS and 0.2 ps before it at TT and FF, as ``make handoff`` reads
+it on the final layout.
 
 Note that a timing engine counts a ``-reference_pin`` budget from that
 register's late clock arrival in a setup check and from its early arrival in
@@ -163,9 +163,9 @@ and its extracted parasitics. Each corner was read in a session of its own by
 ======  =====================  =================================
 corner  mean, all clock sinks  port registers (2800)
 ======  =====================  =================================
-SS      373.8 ps               361.5 to 392.6 ps, mean 370.3 ps
-TT      287.2 ps               277.2 to 301.6 ps, mean 284.2 ps
-FF      238.7 ps               229.2 to 250.9 ps, mean 236.0 ps
+SS      312.7 ps               299.9 to 340.6 ps, mean 307.7 ps
+TT      249.0 ps               238.3 to 270.2 ps, mean 245.0 ps
+FF      216.1 ps               205.8 to 233.5 ps, mean 212.6 ps
 ======  =====================  =================================
 
 The mean is taken over every clock sink: the 22,169 flops and the 40 SRAM
@@ -262,18 +262,22 @@ functional models have no arc for it. In shift mode it is a tester input
 with the budget of every other port. It may change from 0 to 3 ns after the
 mean clock arrival at the registers (input delay ``-min 0`` and ``-max 3000``
 from the reference register). Its tree to the ``SE`` pins of the scan flops
-and of the 76 clock gates (``ICGx1_ASAP7_75t_*``) is timed for setup and hold,
-and the shift models carry its setup and hold arcs to ``clk``.
+and of the 76 clock gates (``ICGx1_ASAP7_75t_SL``) is timed for setup and hold,
+and the shift models carry its setup and hold arcs to ``clk``. The tree has
+a leaf buffer for at most 16 ``SE`` pins, a branch for 16 leaves, a trunk for
+8 branches and a root beside the port, with the buffers that the routed repair
+put above the trunks; no repair may change it.
 
 OpenSTA with ``shift.sdc`` alone clocks every one of the 22,209 clock sinks
 and leaves no endpoint unconstrained, at SS and at FF, and it times the paths
 from every ``scan_in`` and to every ``scan_out`` (``make check-shift-sdc``).
-The layout's hold repair lifts ``scan_en``'s case analysis, so the enable
-tree is repaired with the rest. On the final layout OpenSTA reads no hold
-miss in shift mode, the worst at 20.0 ps at SS and 6.2 ps at FF, and the
-worst setup at 2,940.5 ps at SS. That setup path ends at an ``SE`` pin that
-the enable reaches through a chain of 33 buffers, 3.9 ns after the port at SS,
-so the shift models' setup arc for ``scan_en`` is about 2.3 ns at SS.
+On the final layout OpenSTA reads no hold miss in shift mode, the worst at
+17.4 ps at SS and 6.9 ps at FF, and the worst setup at 5,806.9 ps at SS.
+``scan_en`` reaches its farthest ``SE`` pin 721.0 ps after the port at SS,
+so the shift models' setup arc for ``scan_en`` is 0.79 to 0.87 ns at SS and
+0.46 to 0.50 ns at FF over the tables' slews, and its hold arc 0.14 to 0.19 ns
+at SS. In release 1.1 the enable reached its farthest pin through a chain of
+33 buffers, 3.9 ns after the port, and its setup arc was about 3.5 ns at SS.
 Release 1.0 held ``scan_en`` at 1 in shift mode, and a first layout timed with
 it free missed hold by 37.0 ps at SS on one ``SE`` pin next to the enable
 tree's first leaf buffer.

@@ -1,5 +1,5 @@
 r25: the clock tree, the scan enable tree and the port budgets in the flow
-=========================================================================
+==========================================================================
 
 Release 1.1 (r24) stood on a clock tree 419 ps deep at SS and 11,518 hold
 buffers, and the scan enable reached its farthest SE pin 3.9 ns after the
@@ -58,10 +58,10 @@ run    tree                                         insertion  spread  setup / h
                                                     (ps)       (ps)    (ps)                      buffers
 =====  ===========================================  =========  ======  ========================  ========  ======  ====================
 r24    LVT buffers and gates, release 1.1           419.4      37.9    +11.9/+20.1, /13.2, /6.1  11,518    61.7%   pass
-x11    SLVT buffers, ``-clone_clock_gates``         same tree as without the option (326.3 to 340.5 ps at the tree stage), stopped
+x11    SLVT buffers, ``-clone_clock_gates``         n/r        n/r     stopped at the tree       n/r       n/r     not run
 x12    SLVT buffers, leaves aimed at a looser slew  361.2      69.5    +9.7/+7.5, /8.1, /7.8     9,620     61.5%   not run
 r25a   SLVT buffers, enable tree                    354.6      62.5    +34.8/+8.7, /8.1, /7.4    7,572     61.5%   not run
-x13    r25a, gates copied for each 32 registers     392.9 to 416.2 ps at the tree stage, 1,678 buffers; stopped
+x13    r25a, gates copied for each 32 registers     n/r        n/r     stopped at the tree       n/r       n/r     not run
 x14    r25a, header gates 10 ps ahead               355.8      76.6    +53.3/+7.9, /13.5, /7.6   9,291     62.3%   not run
 r25b   r25a, sign-off's reference, root buffered    356.0      71.5    +32.0/+19.8, /12.3, /7.3  8,355     62.0%   fail
 x15    r25b, SLVT gates                             359.4      56.0    +26.7/+20.2, /13.5, /7.5  10,739    62.3%   fail
@@ -71,13 +71,16 @@ x18    LVT tree of r24 with x16's stage             429.5      47.9    +29.8/+15
 r25c   x16 with LVT gates                           357.5      66.5    +33.9/+20.0, /12.4, /7.8  8,536     61.8%   fail
 x20    r25c, a buffer each for the band SRAMs       362.4      64.1    +37.3/+22.8, /13.6, /2.1  9,785     62.4%   fail
 x21    x20 with SLVT gates                          n/r        n/r     +55.2/+21.7, /12.7, /4.7  n/r       62.8%   fail
-x22    LVT tree and tree stage of r24, routed fixes n/r        n/r     +22.2/+17.0, /11.4, /7.1  12,738    62.9%   pass
-r25    x21 with the SRAM branches tapped in rounds  see the release record                     11,053    63.4%   pass
+x22    r24's tree and tree stage, routed fixes      n/r        n/r     +22.2/+17.0, /11.4, /7.1  12,738    62.9%   pass
+r25    x21 with the SRAM branches tapped in rounds  354.3      51.2    +69.6/+17.5, /13.3, /7.3  11,053    63.4%   pass
 x23    r25 with LVT gates                           n/r        n/r     +45.6/+18.7, /11.4, /4.0  8,969     62.0%   fail
 =====  ===========================================  =========  ======  ========================  ========  ======  ====================
 
-x19 repeated x16 with each SRAM branch timed to the mean of its pins and came
-out the same. n/r: not recorded. The clock check fails listed above are the
+x11's tree stage gave the same tree as without the option (latency 326.3 to
+340.5 ps, 1,291 buffers, at the tree stage with placement parasitics). x13's
+gave 392.9 to 416.2 ps with 1,678 buffers, against 326.3 to 344.9 ps with
+1,262 buffers for r25a. x19 repeated x16 with each SRAM branch timed to the
+mean of its pins and came out the same. n/r: not recorded. The clock check fails listed above are the
 SRAM clock windows (the group table macro ``g_lane[2].u_group_copy.g_macro[1]``
 108 to 124 ps ahead of its registers, or a bank group macro 16 to 35 ps behind
 them). r25b and r25c also left result registers up to 49 ps behind the mean,
