@@ -199,12 +199,12 @@ every 20 um (at y = 10 + 20k um) and one ``VSS`` strap every 20 um (at
 y = 20 + 20k um). Each crossing with a strap of the same net is a feed point
 of the block's static IR drop analysis, 231 for each net. ``make
 power-sources`` writes these points from the power grid. With them, release
-1.1's sign-off read a static drop of 17.6 mV (2.51% of the TT supply of 0.70 V)
-on ``VDD`` and 16.1 mV (2.31%) on ``VSS``, from the feed points to the cells,
-on the workload's power of 272.8 mW at TT. The specification allows 3% to the
+1.2's sign-off read a static drop of 15.4 mV (2.20% of the TT supply of 0.70 V)
+on ``VDD`` and 14.8 mV (2.11%) on ``VSS``, from the feed points to the cells,
+on the workload's power of 275.7 mW at TT. The specification allows 3% to the
 block alone; in the chip's hierarchy the chip grid's own drop adds to it, so
 the block's share must be agreed with the chip's budget. Against the SS supply
-of 0.63 V the same 17.6 mV is 2.79%.
+of 0.63 V the same 15.4 mV is 2.44%.
 
 Every timing model has ``pg_pin`` groups for ``VDD`` (``primary_power``) and
 ``VSS`` (``primary_ground``), and every signal pin names them as its

@@ -60,7 +60,11 @@ clean clone rebuilt r21 byte for byte (whole run SIGNOFF PASS, 30 passed), and
 the release run on that build passed too; see ``release-1.0.rst``. Release
 1.1: ``make signoff --record`` from a clean clone rebuilt r24 (whole run
 SIGNOFF PASS, 29 passed); its release run was ended after 24 checks had
-passed and was not run again; see ``release-1.1.rst``. Slack checks of
+passed and was not run again; see ``release-1.1.rst``. Release 1.2:
+``make signoff --record`` from a clean clone rebuilt r25 byte for byte; its
+whole run, started again once the hand-off SDC files were committed, ended
+SIGNOFF PASS with 29 passed; its release run has not been run; see
+``release-1.2.rst``. Slack checks of
 trial layouts (``--only slack``): x1c (shift hold -34.5 ps on one ``SE`` pin)
 and r24a (pass), in ``r23-hold-at-every-corner.rst``. r16 stopped in its setup stage (see its record); its
 figures are from the hold stage. r18 is not signed off by the cell check

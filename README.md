@@ -10,8 +10,9 @@ on an outline whose north-east corner is notched for a neighbouring block.
 
 <img src="doc/routed_layout.png" width="300" alt="Routed design: west band of lane logic, south and north macro blocks, spine between them, notch at the north-east">
 
-*The routed design of run r24, release 1.1 (picture made by `make readme-picture` from
-`scripts/layout_picture.tcl`). The west band holds the lanes, lane 0 at the
+*The routed design of run r25, release 1.2 (picture made with the commands of
+`make readme-picture`, from `scripts/layout_picture.tcl`, on a build of r25
+whose final DEF equals the release build's byte for byte). The west band holds the lanes, lane 0 at the
 south; the spine between the macro blocks holds the crossbar, bank group
 registers and configuration engine; the notch is dark.*
 
@@ -21,55 +22,61 @@ registers and configuration engine; the notch is dark.*
 |---|---|---|
 | 1.0 | `f9c3921` | first release, layout of run r21 |
 | 1.1 | `63208b5` | every shape inside the outline; `scan_en` timed in shift mode, with an arc in the shift models; hold of at least 5 ps at every corner in both modes, read as sign-off reads it; 62% of the free area used; supply pins in the models; layout of run r24 |
+| 1.2 | `076aed7` | clock tree of SLVT buffers and gates, 65 ps shallower; the scan enable as a four-level tree, 0.7 ns to its farthest pin where it was 3.9 ns; port budgets in the flow counted from sign-off's reference register; SRAM clock taps in rounds; the word hold bench for survivor 94; CI steps side by side; layout of run r25 |
 
-**Release 1.1 is signed off by `make signoff`; its release run did not
-complete (below).** `make signoff` from a clean clone at `63208b5`, alone on the
-machine with an empty HOME and an empty build folder, built the layout of run
-r24 (final DEF and netlist byte for byte those of the working build), passed
-the own checks 20 of 20 with each failing case failing, built the hand-off
-views (check-views passes and fails on its six bad copies), and its whole run
-with `--record` ended
-`SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
-It took 2 h 33 min, 1 h 49 min of it for the run. Its figures are committed as
-[runs/signoff.csv](runs/signoff.csv), and the record is
-[runs/release-1.1.rst](runs/release-1.1.rst). `make release` on that build,
-started after the record was committed, was ended after about 1 h 32 min by a
-restart of the shell that had started it, with 24
-checks passed and none failed; clocks, sdc, constrained, exceptions, goals and
-record had not reported. There was no time left in the session to run it
-again, so release 1.1 has no release run.
+**Release 1.2 is signed off by `make signoff`; its release run has not been
+run yet.** `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`
+ran alone on the machine in a fresh clone at `5aeff7a`, with an empty HOME and
+an empty build folder. It built the layout of run r25 (final DEF and netlist
+byte for byte those of the trial build of r25) in 11 minutes, passed the own
+checks 22 of 22 with each failing case failing, and built the hand-off views
+(check-views and check-shift-sdc pass and fail on their bad copies). Its whole
+run then failed at once on `rebuilt`, because the committed hand-off SDC files
+still named r24's reference register. It was stopped, the SDC files that `make
+handoff` had just built were committed (`076aed7`, the release commit, whose
+only change is those two files), and the whole run was started again in the
+same clone with make signoff's own command. It ended
+`SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`
+in 1 h 50 min. Its figures are committed as [runs/signoff.csv](runs/signoff.csv),
+and the record is [runs/release-1.2.rst](runs/release-1.2.rst). `make release`
+and a third draw of the sampled checks did not fit in the session; they are
+to start first in the next one, on this build.
 
-Figures below come from the whole run of `make signoff` ("1.1 run") unless
-the last column names another of its steps. The project's list of open items,
-`signoff/pending`, holds one row of its own (global route overflow, below),
-which names no sign-off check. Release 1.0's record is
-[runs/release-1.0.rst](runs/release-1.0.rst); `f9c3921` still builds it.
+Figures below come from the whole run of `make signoff` at `076aed7` ("1.2
+run") unless the last column names another of its steps. The project's list of
+open items, `signoff/pending`, holds one row of its own (global route overflow,
+below), which names no sign-off check. The records of earlier releases are
+[runs/release-1.0.rst](runs/release-1.0.rst) and
+[runs/release-1.1.rst](runs/release-1.1.rst) (1.1's release run was ended after
+24 checks had passed and was not run again); `f9c3921` and `63208b5` still
+build them.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at TT and FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: 36 of 36 items pass in both modes at SS, TT and FF; worst setup +16.6 ps (SS); hold +20.0 ps (SS), +13.1 ps (TT), +6.2 ps (FF) in both modes | 1.1 run |
-| hold kept for flat chip timing | at least 5 ps at every corner | +6.2 ps at FF, the thinnest | 1.1 run |
-| setup and hold at the end of the flow | >= 0, and hold within 1 ps of sign-off's | flow at SS, TT, FF: setup +11.9, +135.4, +174.0 ps; hold +20.1, +13.2, +6.1 ps | r24, rebuilt by `make signoff` |
-| scan shift at 100 MHz, `scan_en` timed | setup and hold >= 0 | worst shift setup +2,942 ps (SS, from `scan_en`), hold as in functional mode | 1.1 run |
-| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis, sign-off's count (22,169 flops, 76 clock gates), and 40 macros; 98,489 standard cells after layout without taps and fillers, of which 11,518 hold buffers | synthesis, r24 |
-| utilization of the free area | 62% | 61.7% (16,095 um2 on 26,108 um2), own check | r24 |
-| outline | at most 105,300 um2 | 267.894 x 381.240 um, 102,132 um2 | r24 |
-| every shape inside the outline | no shape past it but pins | none, own check `check-gds-outline` | r24 |
-| SLVT share | at most 28% | 7.4%, own check | r24 |
-| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops; shift simulation through every chain passes | r24 |
-| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r24 |
-| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r24 |
-| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.1 run |
-| routing | clean, M1 to M7 only | 0 router violations; sign-off routing and drc pass (the deck on 211 of the die's 1,053 windows, drawn at random); lvs passes, with the GDS's metal and vias traced to every pin, since the kit has no LVS deck and no device is extracted | 1.1 run |
-| static IR drop | within 3% per rail | 2.51% on VDD (17.6 mV of 0.70 V at TT, at (45.0, 233.8) um), 2.31% on VSS | 1.1 run |
-| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 18.6 ps (SS), 14.2 ps (TT), 12.1 ps (FF) from the mean; 0 of 2,800 port registers over; clock pin slew 24.8 ps at TT (limit 60 ps) | 1.1 run |
-| slew, capacitance | Liberty's limits | sign-off electrical passes, 13 of 13 items, every mode and corner | 1.1 run |
-| power | no limit; workload at 678 ps | 272.8 mW at TT on the workload, of which 188.1 mW in the macros (estimate: typical-only SRAM views) | 1.1 run |
-| equivalence | final netlist equal to the RTL | sign-off equiv (final against synthesized netlist) proves every output, register and macro input; rtl proves 70,942 of 71,842 compare points and runs the other 900 (the CRC partial words) over 20,000 random cycles; both with scan_en at 0 and the 24 scan outputs not compared; own proof of the final netlist in CI | 1.1 run |
+| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at TT and FF | 678 ps, setup and hold slack >= 0 | sign-off slack check: 36 of 36 items pass in both modes at SS, TT and FF; worst setup +69.6 ps (SS); hold +17.4 ps (SS), +13.3 ps (TT), +7.1 ps (FF) in functional mode, +17.4, +13.3 and +7.1 ps in shift mode | 1.2 run |
+| hold kept for flat chip timing | at least 5 ps at every corner | +7.1 ps, the thinnest | 1.2 run |
+| setup and hold at the end of the flow | >= 0, and hold within 1 ps of sign-off's | flow at SS, TT, FF: setup +69.6, +134.5, +163.9 ps; hold +17.5, +13.3, +7.3 ps | r25, rebuilt by `make signoff` |
+| scan shift at 100 MHz, `scan_en` timed | setup and hold >= 0 | worst shift setup +5,806 ps (SS, OpenSTA with the hand-off shift SDC reads the same), hold as in functional mode | 1.2 run |
+| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis, sign-off's count (22,169 flops, 76 clock gates), and 40 macros; 101,092 standard cells after layout without taps and fillers, of which 11,053 hold buffers | synthesis, r25 |
+| utilization of the free area | 62% | 63.4% (16,547 um2 on 26,108 um2), own check (59% to 65% allowed) | r25 |
+| outline | at most 105,300 um2 | 267.894 x 381.240 um, 102,132 um2 | r25 |
+| every shape inside the outline | no shape past it but pins | none, own check `check-gds-outline` | r25 |
+| SLVT share | at most 28% | 9.3% (9,422 of 101,092 cells), own check | r25 |
+| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops; shift simulation through every chain passes | r25 |
+| header registered to key registered | at most 5 cycles | 4 cycles on every lane, own latency check on the final netlist | r25 |
+| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group, own latency check | r25 |
+| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.2 run |
+| routing | clean, M1 to M7 only | 0 router violations; sign-off routing and drc pass (the deck ran on 211 of the die's 1053 windows; --seed draws others); lvs passes, with the GDS's metal and vias traced to every pin, since the kit has no LVS deck and no device is extracted | 1.2 run |
+| static IR drop | within 3% per rail | 2.20% on VDD (15.4 mV of 0.70 V at TT, at (47.1, 148.0) um), 2.11% on VSS (14.8 mV) | 1.2 run |
+| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 27.6 ps (SS), 21.1 ps (TT), 17.3 ps (FF) from the mean; 0 of 2,800 port registers over; clock pin slew 22.4 ps at TT (limit 60 ps) | 1.2 run |
+| slew, capacitance | Liberty's limits | sign-off electrical pass, 13 items, every mode and corner | 1.2 run |
+| power | no limit; workload at 678 ps | 275.7 mW at TT on the workload, of which 188.1 mW in the macros and 22.2 mW in the clock network (estimate: typical-only SRAM views) | 1.2 run |
+| equivalence | final netlist equal to the RTL | sign-off equiv: 22169 of 22169 registers' next states proved equal to the synthesised netlist; rtl: 21267 of 22169 registers' next states proved equal to the RTL, 287 of 287 outputs proved equal to the RTL, 0 differences from the RTL in 64 random runs of 20000 cycles; both with scan_en at 0 and the 24 scan outputs not compared; own proof of the final netlist in CI | 1.2 run |
 
 The project's own checks ran in `make signoff` on the rebuilt layout, each
-with its target that shows it failing on a bad input (20 of 20 pass, about 25
-minutes): the unit and lane runs, the floorplan check on the routed layout and
+with its target that shows it failing on a bad input (22 of 22 pass, 25
+minutes): the unit and lane runs, the word hold bench and its four stuck
+copies, the floorplan check on the routed layout and
 on a copy with a wire in the notch, the GDS outline check and its copy with a
 shape moved past an edge, scan shift through every chain, the reset run from
 unknown values, SLVT share and utilization, clock insertion with the SRAM
@@ -90,16 +97,16 @@ channel mouths and the configuration engine, and every north channel lines up
 with a south one, so all open onto it.
 
 Each bank group's distance from the crossbar and its worst setup slack at SS,
-from `make bank-group-table` on the final layout of r24 (extracted parasitics):
+from `make bank-group-table` on the final layout of r25 (extracted parasitics):
 
 | bank group | farthest pin from the crossbar | distance (um) | worst setup slack (ps) |
 |---|---|---|---|
-| BG0 | g_macro[2]/addr_in[0] | 279.5 | 75.2 |
-| BG1 | g_macro[2]/addr_in[0] | 206.6 | 80.3 |
-| BG2 | g_macro[7]/addr_in[0] | 134.1 | 66.8 |
-| BG3 | g_macro[2]/addr_in[0] | 236.7 | 35.0 |
+| BG0 | g_macro[2]/addr_in[0] | 287.6 | 89.0 |
+| BG1 | g_macro[2]/addr_in[0] | 214.7 | 101.2 |
+| BG2 | g_macro[2]/addr_in[0] | 141.9 | 93.6 |
+| BG3 | g_macro[2]/addr_in[0] | 244.1 | 69.6 |
 
-The crossbar's cells settle at the spine's east end (centroid at (230.3, 193.6)
+The crossbar's cells settle at the spine's east end (centroid at (238.0, 194.0)
 um), near the result pins, not below the notch's corner as the plan drew it;
 the distances count from their centroid. Held below the corner by a region,
 the crossbar brought the farthest group from 274 to 213 um and every group's
@@ -107,9 +114,9 @@ slack up at global route (r16's record: BG1 from -140 to -64 ps, BG3 from -22
 to 0 ps on placement estimates), but the spine at the corner then overflowed
 global routing by 142 edges (26 x 18 um region) and 200 edges (44 x 30 um),
 against 24 without it. Routing decided it: on the routed layout every group
-has at least 35.0 ps of setup slack without the region (r24; 41.6 ps in r21).
+has at least 69.6 ps of setup slack without the region (r25; 35.0 ps in r24).
 
-The congestion map of the global route (run r24) is
+The congestion map of the global route (run r25) is
 [doc/global_route_congestion.png](doc/global_route_congestion.png): the few
 gcell edges left over capacity lie where the west band meets the macro columns
 at the heights of the gaps between stacked macros.
@@ -117,7 +124,7 @@ at the heights of the gaps between stacked macros.
 The outline of each release, from `flow/1_floorplan.tcl` (the specification's
 ceiling is 105,300 um2):
 
-| figure | 1.0 (r21) | 1.1 (r24) |
+| figure | 1.0 (r21) | 1.1 and 1.2 (r24, r25) |
 |---|---|---|
 | bounding box | 268.272 x 381.240 um, 102,276 um2 | 267.894 x 381.240 um, 102,132 um2 |
 | notch (north-east) | 107.298 x 171.450 um from (160.974, 209.790), 40.0% x 45.0% | 107.136 x 171.450 um from (160.758, 209.790), 40.0% x 45.0% |
@@ -126,7 +133,7 @@ ceiling is 105,300 um2):
 | rows from the edges | none | 0.054 um across, 0.270 um up and down, the notch's edges too |
 | free area (rows, after macros, halos, channels, notch and edge margin) | 26,299 um2 | 26,108 um2 |
 | allowed for tree, repair and hold buffers | 15% | 14% |
-| utilization of the free area | 62.1% planned, 60.5% at the end of the flow | 62.0% planned, 61.7% at the end of the flow |
+| utilization of the free area | 62.1% planned, 60.5% at the end of the flow | 62.0% planned; 61.7% (r24) and 63.4% (r25) at the end of the flow |
 
 ## Hand-off
 
@@ -158,73 +165,105 @@ endpoint; `make check-shift-sdc-wrong` shows it failing with `scan_en` held at
 
 ## Closed and open
 
-Release 1.1 answers the items that the first read of the 1.0 hand-off brought
-back. Before is release 1.0 (r21), after is release 1.1 (r24); the records
-are [runs/r22-outline-inset.rst](runs/r22-outline-inset.rst) and
-[runs/r23-hold-at-every-corner.rst](runs/r23-hold-at-every-corner.rst).
+Release 1.2 works on the clock tree and the scan enable. Before is release 1.1
+(r24), after is release 1.2 (r25); the record of the pass, with every trial,
+is [runs/r25-clock-tree-and-scan-enable.rst](runs/r25-clock-tree-and-scan-enable.rst).
 
-| item | 1.0 | 1.1 | cause and fix |
+| figure | 1.1 (r24) | 1.2 (r25) | aim |
 |---|---|---|---|
-| shapes past the outline | 14 layers, up to 23 nm past the south and north edges | none but pin shapes (`make check-gds-outline`, which fails on a copy with one shape moved past an edge) | the core equalled the die; rows, rails and straps now stand in by 23 nm rounded up to the site and row grid, and only the M7 supply straps reach the edges |
-| `scan_en` in shift mode | held at 1, untimed, no arc; OpenSTA left 15,644 sinks unclocked with `shift.sdc` | timed as a tester input (0 to 3 ns); its setup and hold arcs in the shift models; OpenSTA clocks all 22,209 sinks with `shift.sdc` alone, so `shift_flop_enables.sdc` is gone | a first layout timed that way missed hold by 34.5 ps on one `SE` pin; the hold repairs now lift `scan_en`'s case analysis |
-| hold at sign-off | +1.6 ps (SS), +7.3 ps (TT), +0.26 ps (FF) | +20.0 ps (SS), +13.1 ps (TT), +6.2 ps (FF) in both modes | the flow read hold on the router's own parasitics, about 10% light on the clock nets, which put its figure 4.7 ps above sign-off's; it now times on the open extractor's, and repairs hold at SS, FF and TT to 8 ps |
-| flow's hold against sign-off's | 4.7 ps apart at FF | within 0.1 ps at each corner (r24) | as above |
-| utilization of the free area | 60.5% (15,910 on 26,299 um2) | 61.7% (16,095 on 26,108 um2) | the band was sized for 15% growth as measured on r17; it is now sized for 14%, as measured on r23 |
-| supply pins in the models | none | `pg_pin` groups for `VDD` and `VSS`, related to every signal pin; `make check-views` fails on a model without them | written by the hand-off step |
-| far-tier clock buffer of the group table's channel | moved into the band by legalization | on its island | placed as R0 on a flipped row; it now takes its row's orientation and is fixed |
-| hold buffers | 8,604 (635.1 um2) | 11,518 (800.6 um2) | the price of 8 ps aimed at three corners on the right parasitics |
+| clock tree | LVT buffers and gates, 1,299 buffers | SLVT buffers and gates, 1,403 buffers | |
+| mean register insertion at SS | 419.4 ps | 354.3 ps | at most 340 ps: missed |
+| register spread at SS | 37.9 ps (128.9 ps with the SRAM pins, as 1.1 reported it) | 51.2 ps | at most 80 ps: met |
+| SRAM clocks against the register mean | -107.8 to -20.7 ps | -78.2 to -7.0 ps | 40 and 60 ps ahead on purpose |
+| hold buffers | 11,518 (800.6 um2) | 11,053 (758.6 um2) | at most 5,800: missed |
+| input to register | 6,484 | 5,898 | |
+| register to register | 4,252 | 4,440 | |
+| register to scan input | 547 | 493 | |
+| to SRAM, and mixed | 235 | 222 | |
+| cell area, no taps or fillers | 16,095.4 um2, 98,489 cells | 16,547.0 um2, 101,092 cells | lower: missed |
+| utilization of the free area | 61.7% | 63.4% | 62% within half a point: missed |
+| power at TT on the workload | 272.8 mW, 188.1 mW in the macros, clock network 19.6 mW | 275.7 mW, 188.1 mW in the macros, clock network 22.2 mW | lower outside the macros: missed (87.6 against 84.7 mW) |
+| `scan_en` to the farthest `SE` pin at SS | up to 61 cells, 3,908 ps | 4 to 8 cells, 721.0 ps | within 1.5 ns: met |
+| sign-off setup at SS | +16.6 ps | +69.6 ps (flow +69.6) | at least +10 ps |
+| sign-off hold, SS / TT / FF, both modes | +20.0 / +13.1 / +6.2 ps | +17.4 / +13.3 / +7.1 ps in both modes (flow +17.5 / +13.3 / +7.3) | at least 5 ps, flow within 1 ps |
+| port registers from the mean, SS / TT / FF | 18.6 / 14.2 / 12.1 ps | 27.6 / 21.1 / 17.3 ps | within 33.9 ps |
+| IR drop, VDD / VSS | 2.51% / 2.31% | 2.20% / 2.11% | within 3% |
+| CI | 4,840 s beside the release run, 1 of 9 steps failed (the proof undecided) | 1,853 s at `de9c16c`, pinned to 8 cores beside layout runs, 10 of 10 passed; not yet timed alone | near 30 minutes alone |
 
-Still open, each with its attempts in the records:
+Three aims are missed, each after more than three attempts:
 
-- **Global route overflow.** The last global route leaves 12 to 26 gcell
-  edges up to 2 to 4 tracks over (22 in r24, up to 2 over); the flow starts
-  detailed routing with up to 100 such edges, which the detailed router
-  cleared in every run from r11 to r24. On the inset floorplan they lie where
-  they lay before, where the west band meets the macro columns at the gaps
-  between stacked macros, so the cause read in r16's record stands: read
-  multiplexer cells that legalization puts into the band there draw SRAM
-  read data through those gaps. Lower layer adjustments (40 to 19 edges),
-  closed gaps, more rounds and larger channel islands (22) did not remove it.
-- **Lane branches in the clock tree.** One buffer for all the clock gates of
-  a lane made adjacent stages share more of the tree (178 ps above their
-  registers against 197 ps on average, trial x8) and halved the
-  register-to-register hold buffers on r21's placement, but on the inset
-  floorplan it set each lane's H7 registers late against the crossbar, whose
-  inputs then took hold delay that setup could not afford (r23, r24b, r24c).
-  Without H7 it closed setup with room (r24d) but left FF hold 0.7 ps short,
-  and there was no time for another round. The gates hang where the tree
-  builder puts them.
-- **Crossbar placement.** Held by a region below the notch's corner, the
-  crossbar shortened the farthest bank group's wires by 60 um and improved every
-  group's slack at global route, but the spine there overflowed (142 and 200
-  edges for regions of 26 x 18 and 44 x 30 um), so it is left where placement
-  puts it, at the spine's east end (see Floorplan).
-- The tool's hold repair pads ends that already meet hold unless told not to,
-  and OpenROAD's repair found 86 buffers enough where it put 470 with that
-  option (r16's record); the flow keeps the tool, with the option.
-- New hold buffers read up to 2 ps less once routed and extracted than their
-  repair expected (3.7 ps in r24d), so FF hold ends near 6 ps after a repair
-  to 8 ps; a second FF pass was not tried.
-- **The scan enable's last levels.** The repairs rebuilt part of the enable
-  tree as a chain of 33 `BUFx12f` cells, each driving about 65 `SE` pins, so
-  `scan_en` reaches the farthest pin 3.9 ns after the port at SS. Shift setup
-  passes with 2.9 ns to spare, and the shift models carry a `scan_en` setup
-  arc of about 2.3 ns at SS. A proper tree there was not tried.
-- **A surviving mutant, answered by a second bench.** A second draw of the
-  mutants (`--seed 11` on the release build) caught 30 of 30 in the whole
-  design and 19 of 20 control mutants. Survivor 94,
-  `g_bank[1].u_bank_group.hold_valid` stuck at 0 (`rtl/ecmp_bank_group.sv`
-  line 311), takes bank group 1's word hold out of use. At the ports that only
+- **Insertion (best 353.1 ps, x17).** SLVT buffers took 65 ps off, and the
+  tree stayed 9 to 12 levels deep. The tree builder hangs each clock gate high
+  and balances the levels below it. Gates copied beside groups of 32 registers
+  were reached as early and padded below (x13), leaves aimed at a looser slew
+  (x12) and the builder's own gate cloning option (x11) changed nothing, and
+  a tree built without timing (x17) reached 353.1 ps. An own trunk along the
+  west band was not tried.
+- **Hold buffers (best 7,572, r25a, whose FF hold sign-off read at +1.5 ps).**
+  With LVT gates under SLVT buffers the register-to-register buffers fell to
+  about 2,500, but every such layout left an SRAM clock window or the result
+  registers' port window open (r25b, r25c, x20, x23). The released tree uses
+  SLVT gates and passes both, at 11,053. Inputs need about 10% of the
+  insertion for hold, since their checks get no credit for the shared clock
+  path, and counted from sign-off's reference register (now done in the flow)
+  they took about 800 more buffers. Moving the header registers 10 ps ahead
+  (x14) saved 370 input buffers and cost 2,100 register-to-register ones.
+- **Cell area and utilization.** The SLVT gates' tree took more hold buffers
+  than r24's, so the cells grew 16.5% over the scan netlist against the 14%
+  that the outline allows, and r25 uses 63.4% of the free area. The outline
+  was not derived again; it is 1.1's.
+
+Closed in 1.2:
+
+- **The scan enable tree.** The timing-driven placement had strung inverter
+  pairs along `scan_en`, so the tree was built on two loads and the repairs
+  made chains of up to 61 cells. `scan_en` is now held through that placement,
+  the tree is built over all 22,245 `SE` pins (leaves of 16 pins, branches of
+  16 leaves, trunks of 8 branches, a root at the port), and every net below
+  the trunks is held from the repairs; the root's net is buffered once on the
+  routed design and then held up to the port. On r25, 3,488 pins sit behind 4 cells and the rest behind 5 to 8, and the farthest is 721.0 ps from the port at SS (`make scan-enable-report`).
+- **Port budgets in the flow.** A session with one corner took another
+  reference register than sign-off, and read FF hold 6.6 ps better (r25a). The
+  routed stages now count from sign-off's register, found from the arrivals of
+  each corner; on x22 the flow read +22.2 / +7.1 ps against sign-off's +22.0 /
+  +7.04 ps.
+- **SRAM clock taps.** Tapped in one step from a first measurement, the group
+  table's clock ended up to 124 ps ahead of its registers with the SLVT tree;
+  the branches are now tapped in rounds, each measured where it stands.
+- **Survivor 94.** A second draw of the mutants (`--seed 11` on the 1.1 build)
+  caught 19 of 20 control mutants; survivor 94, `g_bank[1].u_bank_group.hold_valid`
+  stuck at 0, takes bank group 1's word hold out of use. At the ports that only
   delays a configuration read under one-word traffic by one edge, which the
   locked testbench allows within its bound. The word hold bench (`tb/hold/`,
   `make hold-bench`) times reads and a write under such traffic against idle
   lanes and fails with the hold stuck in any bank group (`make
   hold-bench-wrong`). Sign-off counts it as an extra bench in the coverage and
-  mutants checks, where the same draw now catches 20 of 20 control mutants,
-  but not at a release. See the run record
-  [Survivor 94](runs/survivor-94.rst).
-- Known from before: the bank group and the group copy repeat their pending
-  write logic instead of sharing a module.
+  mutants checks, where the same draw, run again, catches 20 of 20 control
+  mutants; a release run does not count it. See
+  [runs/survivor-94.rst](runs/survivor-94.rst).
+- **CI.** Independent steps run side by side and the proof's budget is 2,400 s
+  (below, and [runs/ci-time.rst](runs/ci-time.rst)).
+
+Still open:
+
+- **The release run of 1.2**, and a third draw of the sampled checks
+  (`signoff run --only drc,mutants --seed N`): `make signoff` took the rest of
+  the session, and both are to start first in the next one, on the same build.
+- **CI's time alone.** CI was timed at `de9c16c` pinned to 8 cores beside
+  layout runs (1,853 s), not on an idle machine, and not beside a sign-off run.
+- **Global route overflow.** The last global route leaves 16 gcell edges up to
+  2 tracks over in r25 (22 in r24); the detailed router clears them, as in
+  every run from r11. They lie where the west band meets the macro columns at
+  the gaps between stacked macros, where legalization puts read multiplexer
+  cells that draw SRAM read data through the gaps (r16's record). Lower layer
+  adjustments, closed gaps, more rounds and larger channel islands did not
+  remove it.
+- **Lane branches in the clock tree** (r23, r24b to r24d) and the **crossbar
+  placement** (r16) stay as 1.1 left them.
+- New hold buffers read up to 2 ps less once routed than their repair
+  expected, so FF hold ends near 7 ps after a repair to 8 ps.
+- The bank group and the group copy repeat their pending write logic instead
+  of sharing a module.
 
 Open in the hand-off, written in the integration notes: the SPEF files are one
 extraction under three names, since the kit has one rule set.
@@ -269,9 +308,9 @@ final netlist ended undecided at 848 s of its 1,200 s budget; the budget is
 now 2,400 s ([tools/](tools/README.rst), Equivalence).
 [runs/ci-time.rst](runs/ci-time.rst) has both runs. The unit and lane runs and
 every other own check run in `make own-checks`, which `make signoff` runs too.
-The whole `make signoff` took 2 h 33 min from a clean clone (synthesis and the
-flow 14 minutes of it, against 6 for 1.0, mostly for the open extractor's four
-runs on the routed stages). Build products go to `build/`; a stage reruns only
+For release 1.2, `make signoff` from a clean clone took 11 minutes for
+synthesis and the flow, 25 for the own checks, 8 for the hand-off views and
+their checks, and 1 h 50 min for the whole run (see Releases). Build products go to `build/`; a stage reruns only
 when the content of its inputs changes.
 
 ## Flow
@@ -283,11 +322,11 @@ when the content of its inputs changes.
 | 3 pins | headers west by lane, results and clock east at the spine, configuration and test south |
 | 4 power grid | M1 and M2 rails, M5, M6 and M7 straps, one more M5 pair 3 um in from the west edge; M7 straps are the supply pins and alone run to the edges |
 | 5 scan | flops swapped for their scan twins |
-| 6 placement | first placement, 24 scan chains stitched by location, port buffers, timing-driven placement, scan enable tree, repair; islands keep a place for their clock buffer |
-| 7 clock tree | register tree from the east root; the header input registers' gates tapped to the mean arrival; SRAM clocks from buffers at the channel mouths and islands, 40 ps (near tier) and 60 ps (far tier) ahead; chains put in clock leaf order; setup repair |
+| 6 placement | first placement, 24 scan chains stitched by location, port buffers, timing-driven placement with `scan_en` held, the scan enable tree over every `SE` pin, repair; islands keep a place for their clock buffer |
+| 7 clock tree | register tree of SLVT buffers and gates from the east root; the header and result gates tapped to the mean arrival; SRAM clocks from buffers at the channel mouths, the islands and beside each band-facing macro, tapped in rounds to 40 ps (near tier) and 60 ps (far tier) ahead; chains put in clock leaf order; setup repair |
 | 8 global route | setup repair and hold repair at SS on routed estimates; congestion report and map |
-| 9 detailed route | on the global route's guides |
-| 10 setup | on the open extractor's parasitics: slew, setup and hold repair at SS |
+| 9 detailed route | on the global route's guides; then each corner's register arrivals, and the reference register nearest the mean at every corner, from which the later stages count the port budgets |
+| 10 setup | on the open extractor's parasitics: slew repair, which also buffers the scan enable root's net before the whole tree is held, then setup and hold repair at SS |
 | 11 hold | hold repair at FF, then at TT, each on fresh parasitics in a session of its own, only where an end misses 8 ps, with the kit's hold delay cells |
 | 12 final | filler, final database, DEF and netlist (`make final`); parasitics and timing at SS, TT and FF (`make final-timing`), and utilization; `make gds` merges the cells' layouts |
 
