@@ -121,13 +121,31 @@ word hold out of use, which changes no result that the testbench checks in
 that draw. The testbench is locked as released, so no better test was added;
 the README lists it. The draw's drc part was ended with the release run, and
 was run again alone (``--only drc --seed 11``, 31 minutes). It passed
-(3 of 3 items), but on the same 211 of the die's 1,053 windows as the whole
-run, file for file, so this draw added no drc coverage.
+(3 of 3 items) on 211 of the die's 1,053 windows.
+
+Correction, written after release 1.2: this record first said that the seed-11
+draw checked the same 211 windows as the whole run, file for file. That is
+wrong. The window files of two runs differ byte for byte even for one window,
+so they were compared again by their shapes (``scripts/drc_windows.py``, which
+hashes the sorted layer and box of every shape in each window file) on the
+three drc folders of release 1.1's build: the whole run of ``make signoff``,
+the seed-11 drc run alone and the release run::
+
+   windows   211  signoff/maardu_ecmp
+   windows   211  signoff-draw11-drc
+   windows   211  signoff-release
+   common    115  signoff/maardu_ecmp and signoff-draw11-drc
+   common    211  signoff/maardu_ecmp and signoff-release
+   common    115  signoff-draw11-drc and signoff-release
+   all       307  different windows in the 3 runs
+
+So the seed-11 draw checked 96 windows that the whole run had not, and release
+1.1's layout passed the deck on 307 of its 1,053 windows in all.
 
 Not run
 -------
 
-The release run (above). The drc deck on the windows that neither draw
+The release run (above). The drc deck on the 746 windows that neither draw
 covered. CI from a fresh clone at 60f2044 ran beside the release run and
 ended with 8 passed and 1 failed in 4,840 s: the own proof of the final
 netlist ended undecided when its search used up its share of the 1,200 s
