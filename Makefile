@@ -12,6 +12,8 @@ include scripts/timing_checks.mk
 include scripts/latency.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include tests/locator_bench.mk
+include tests/access_bench.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/maardu_ecmp.toml
@@ -40,6 +42,8 @@ help:
 	@echo "make bench            sign-off lock, design, bench, mutant and coverage checks"
 	@echo "make lanes            the project's own testbench runs at LANES = 2 and 3"
 	@echo "make hold-bench       the word hold bench; hold-bench-wrong: each bank group's hold stuck empty"
+	@echo "make locator-bench    locator reset, block priority and IPv4 fragment bits; locator-bench-wrong: planted faults"
+	@echo "make access-bench     rotation slots and the word hold after a drain; access-bench-wrong: planted faults"
 	@echo "make early            sign-off early checks on the placed design"
 	@echo "make check-floorplan  the placed design against the floorplan plan"
 	@echo "make routed-checks    sign-off checks on the routed design that CI runs"
@@ -122,8 +126,9 @@ routed-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	status=$$?; wait $$routing || status=1; cat build/signoff-routing.log; exit $$status
 
 # The project's own checks on the final layout and netlist, each seen to fail on a bad input,
-# with the unit testbenches, the runs at other lane counts and the word hold bench
-OWN_CHECKS := unit lanes hold-bench hold-bench-wrong check-floorplan-routed check-floorplan-notch-wire check-gds-outline check-gds-outline-wrong \
+# with the unit testbenches, the runs at other lane counts and the extra benches
+OWN_CHECKS := unit lanes hold-bench hold-bench-wrong locator-bench locator-bench-wrong access-bench access-bench-wrong \
+              check-floorplan-routed check-floorplan-notch-wire check-gds-outline check-gds-outline-wrong \
               scan-shift scan-shift-wrong xcheck xcheck-wrong check-cells check-cells-wrong check-clocks check-clocks-wrong \
               bank-group-table latency latency-wrong equiv-synth equiv-wrong hold-buffers
 

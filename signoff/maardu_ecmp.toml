@@ -38,6 +38,22 @@ files = ["tb/ecmp_model_pkg.sv", "tb/ecmp_driver_pkg.sv", "tb/hold/maardu_ecmp_h
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# Locator enables after a second reset, the lowest of two matching blocks, and each MF and
+# fragment offset bit of an IPv4 header alone
+[[extra_bench]]
+top = "maardu_ecmp_locator_tb"
+files = ["tb/ecmp_model_pkg.sv", "tb/ecmp_driver_pkg.sv", "tb/locator/maardu_ecmp_locator_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
+# Reads and writes of member copies under traffic that leaves each bank group one free slot
+# in four, and the word hold filled by the lookup at a drain edge
+[[extra_bench]]
+top = "maardu_ecmp_access_tb"
+files = ["tb/ecmp_model_pkg.sv", "tb/ecmp_driver_pkg.sv", "tb/access/maardu_ecmp_access_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
