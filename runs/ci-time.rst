@@ -1,12 +1,12 @@
 CI time: steps side by side, and a proof that decides under load
 =================================================================
 
-Two runs of ``.ci/run`` from an empty build with an empty HOME are compared
-here. "CI at 60f2044" ran the nine steps one after another beside the release
-run and a second sign-off draw. "CI at de9c16c" ran the ten steps of the new
-``make test``, pinned with taskset to 8 of the machine's 15 cores, beside other
-layout runs on the machine. Neither ran alone, so neither is a time of CI on an
-idle machine.
+Runs of ``.ci/run`` from an empty build with an empty HOME are compared here,
+the last two (alone, and beside a sign-off run) at the end. "CI at 60f2044" ran
+the nine steps one after another beside the release run and a second sign-off
+draw. "CI at de9c16c" ran the ten steps of the new ``make test``, pinned with
+taskset to 8 of the machine's 15 cores, beside other layout runs on the
+machine. Neither ran alone.
 
 Cause
 -----
@@ -92,15 +92,50 @@ at de9c16c, threads ready to run, sampled every 30 s, were 14 at most while
 the flow ran beside the bench and the early checks, and 16 once, when a corner
 session of the final timing ran beside both routed calls.
 
+CI alone and beside a sign-off run
+----------------------------------
+
+After release 1.2, ``.ci/run`` ran twice more from a fresh clone with an
+empty HOME and an empty build folder. "CI at e08e0ab alone" started at
+03:36:37 UTC on 2026-12-26 with nothing else running on the machine (the
+release run and the third draw had ended a minute before, and nothing was
+started beside it until it ended). "CI at 52cca80 beside sign-off" started at
+02:23:11 UTC, while the release run of 1.2 was in its single-threaded timing
+audits (about 4 threads). The two commits differ only in a document and a
+script that CI does not run, and both CI builds gave the release's final DEF
+and netlist byte for byte. Seconds from the start::
+
+   step                      CI at e08e0ab alone      CI at 52cca80 beside sign-off
+   bench                     0 to 455                 1 to 454
+   synth                     0 to 45                  1 to 48
+   place                     45 to 148                48 to 145
+   check-floorplan           148 to 163               145 to 161
+   check-floorplan-wrong     163 to 180               161 to 172
+   early                     180 to 722               172 to 766
+   final                     148 to 655               145 to 716
+   routed-checks             655 to 1496              716 to 1543
+   equiv-netlist             722 to 758, equivalent   766 to 806, equivalent
+   final-timing              758 to 898               806 to 938
+   closing line              10 passed, 0 failed      10 passed, 0 failed
+   whole run                 1,501 s                  1,549 s
+
+Both include the package step (a few seconds). Alone, CI took 25 minutes,
+within its 30-minute aim, and 48 s more beside the release run's audits. The
+longest chain is synthesis, placement, the flow to the final netlist and the
+routed checks (45 + 103 + 507 + 841 s alone). Its routed calls and the proof
+alone reported::
+
+   PASS  slack        36 of 36 items passed, 834 s
+   PASS  routing      6 of 6 items passed, 757 s
+   equiv netlist build/flow/final.v: EQUIVALENT, exit 0, 31 s wall
+
 What was not checked
 --------------------
 
-No run was alone on the machine, and the time alone of the new CI is still to
-be measured. The failure of CI at 60f2044 was not reproduced at full size: the
+The failure of CI at 60f2044 was not reproduced at full size: the
 deepest starvation we tried (a twelfth of a core) still decided within the old
 budget, so the larger budget rests on the smaller trial and on the share the
 checker reports. The two routed calls each count memory only for themselves;
 in the trial on the 60f2044 layout the machine's memory in use stayed at or
-under 18.3 GB of 48 GB. ``make layout``, ``make own-checks`` and ``make
-signoff`` were not run after the split of the final stage; their parts ran in
-CI at de9c16c.
+under 18.3 GB of 48 GB. ``make signoff``, which runs the layout and the own
+checks, ran after the split of the final stage for release 1.2.

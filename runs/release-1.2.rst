@@ -8,9 +8,9 @@ whole run failed at once on ``rebuilt``: the committed hand-off SDC files still
 named r24's reference register. It was stopped within a minute, the SDC files
 that its ``make handoff`` had just built were committed (076aed7, the release
 commit), and the whole run was started again in the same clone with the same
-command. That run wrote ``runs/signoff.csv``, which is committed. The release run and
-a third draw of the sampled checks did not fit in the session and were not
-started (below).
+command. That run wrote ``runs/signoff.csv``, which is committed. In the
+next session ``make release SIGNOFF_JOBS=12`` ran on the same build and passed
+(below), and a third draw of the sampled checks ran with its own output folder.
 
 Results
 -------
@@ -67,13 +67,75 @@ register mean, 1,403 clock buffers; every ``SE`` pin behind 4 to 8 cells, the
 farthest 721.0 ps from ``scan_en`` at SS. Hold buffers (own check in
 ``make signoff``): 11,053, 758.6 um2.
 
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=12`` (``signoff run --release -j 12 --out
+build/signoff-release``) ran in the same clone on the same build, with an empty
+HOME, from 01:32:42 to 03:32:52 UTC on 2026-12-26. The clone stood at 076aed7
+with the ``runs/signoff.csv`` that the whole run had written, which is the
+file committed after the release. For its first 50 minutes nothing else ran on
+the machine. From then on, while the run was in its single-threaded timing
+audits, CI ran beside it (below, and the CI time record), and the third draw
+after that. It ended::
+
+   SIGNOFF PASS maardu_ecmp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 141 s
+   PASS  mutants      2 of 2 items passed, 398 s
+   PASS  slack        36 of 36 items passed, 649 s
+   PASS  drc          3 of 3 items passed, 2417 s
+           note: the deck ran on 211 of the die's 1053 windows; --seed draws others
+   PASS  sdc          20 of 20 items passed, 7192 s
+   PASS  record       21 of 21 items passed, 0 s
+
+Its figures equal the whole run's (setup +69.572 ps and hold +7.097 ps at the
+thinnest, 275.66 mW, 16,547 um2 of cells), and the record check held them to
+``runs/signoff.csv``. Its drc ran on the same 211 windows as the whole run
+(``scripts/drc_windows.py``: 211 in common). The mutants check drew the same
+mutants as the whole run and caught all of them. The word hold bench, which
+sign-off runs as an extra bench, does not count at a release
+("by the design's own bench alone, which is what binds at a release").
+
+Third draw
+----------
+
+``signoff run signoff/maardu_ecmp.toml --only drc,mutants --seed 12 -j 8 --out
+build/signoff-draw12`` ran on the same build from 03:03 to 03:35 UTC, beside
+the release run's last hour::
+
+   PASS  mutants      2 of 2 items passed, 365 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 211 of the die's 1053 windows; --seed draws others
+   SIGNOFF PARTIAL maardu_ecmp (not signed off): 2 passed
+
+Its drc windows, compared with the whole run's and the release run's by their
+shapes (``scripts/drc_windows.py``)::
+
+   windows   211  signoff/maardu_ecmp
+   windows   211  signoff-release
+   windows   211  signoff-draw12
+   common    211  signoff/maardu_ecmp and signoff-release
+   common    114  signoff/maardu_ecmp and signoff-draw12
+   common    114  signoff-release and signoff-draw12
+   all       308  different windows in the 3 runs
+
+So the draw checked 97 windows that the whole run had not, and r25 passed the
+deck on 308 of its 1,053 windows in all. The other 745 were not checked.
+
+The mutants check passed, but it caught 26 of the 30 mutants of the whole
+design that it drew (one more was equivalent) and 19 of 20 control mutants
+(one more was set aside by rule and redrawn). The five survivors and the
+tests that answer them are in ``draw-12-survivors.rst``.
+
 Not run
 -------
 
-- ``make release`` on this build. ``make signoff`` ended too late in the
-  session for the release run's 1 h 50 min, and a run that the end of a
-  session stops would repeat 1.1's. It is to start first in the next session,
-  on this build, with nothing beside it.
-- A third draw, ``signoff run --only drc,mutants --seed N`` with its own
-  ``--out``, for the same reason. The whole run's drc covered 211 of the die's 1,053 windows, as in 1.1.
-- CI alone on an idle machine.
+- The drc deck on the 745 windows that none of the three runs drew.
+- A whole run at the head that carries the new benches; sign-off's bench and
+  mutants checks ran on them only as ``draw-12-survivors.rst`` says.
