@@ -48,6 +48,9 @@ r25a  final      SLVT tree, enable tree  +34.8 (ext)   0         +7.4     n/r   
 r25b  final      sign-off's reference    +32.0 (ext)   0         +7.3     n/r         0        16,189 (62.0%)  96,521, 22,169
 r25c  final      port gates at the mean  +33.9 (ext)   0         +7.8     n/r         0        16,128 (61.8%)  96,829, 22,169
 r25   final      SLVT gates, SRAM taps   +69.6 (ext)   0         +7.3     16 edges    0        16,547 (63.4%)  101,092, 22,169
+x24   global rt  outline for 16.5%       -7.7 (grt)    -0.01     +0.7     38 edges    not run  n/r             n/r
+x25   final      outline, taller spine   +29.9 (ext)   0         +7.7     15 edges    n/r      16,242 (60.9%)  98,329, 22,169
+x26   final      outline for 15%         +18.2 (ext)   0         +5.0     30 edges    n/r      16,360 (62.1%)  100,216, 22,169
 ====  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
@@ -63,8 +66,10 @@ SIGNOFF PASS, 29 passed); its release run was ended after 24 checks had
 passed and was not run again; see ``release-1.1.rst``. Release 1.2:
 ``make signoff --record`` from a clean clone rebuilt r25 byte for byte; its
 whole run, started again once the hand-off SDC files were committed, ended
-SIGNOFF PASS with 29 passed; its release run has not been run; see
-``release-1.2.rst``. Slack checks of
+SIGNOFF PASS with 29 passed; its release run on that build then passed
+with 30 (2 h 0 min, CI and a third draw beside its last hour); see
+``release-1.2.rst``. The third draw (``--only drc,mutants --seed 12``) and
+the tests that answer its survivors are in ``draw-12-survivors.rst``. Slack checks of
 trial layouts (``--only slack``): x1c (shift hold -34.5 ps on one ``SE`` pin)
 and r24a (pass), in ``r23-hold-at-every-corner.rst``. r16 stopped in its setup stage (see its record); its
 figures are from the hold stage. r18 is not signed off by the cell check

@@ -24,8 +24,8 @@ registers and configuration engine; the notch is dark.*
 | 1.1 | `63208b5` | every shape inside the outline; `scan_en` timed in shift mode, with an arc in the shift models; hold of at least 5 ps at every corner in both modes, read as sign-off reads it; 62% of the free area used; supply pins in the models; layout of run r24 |
 | 1.2 | `076aed7` | clock tree of SLVT buffers and gates, 65 ps shallower; the scan enable as a four-level tree, 0.7 ns to its farthest pin where it was 3.9 ns; port budgets in the flow counted from sign-off's reference register; SRAM clock taps in rounds; the word hold bench for survivor 94; CI steps side by side; layout of run r25 |
 
-**Release 1.2 is signed off by `make signoff`; its release run has not been
-run yet.** `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`
+**Release 1.2 is signed off by `make signoff`, and its release run passed.**
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`
 ran alone on the machine in a fresh clone at `5aeff7a`, with an empty HOME and
 an empty build folder. It built the layout of run r25 (final DEF and netlist
 byte for byte those of the trial build of r25) in 11 minutes, passed the own
@@ -37,10 +37,14 @@ handoff` had just built were committed (`076aed7`, the release commit, whose
 only change is those two files), and the whole run was started again in the
 same clone with make signoff's own command. It ended
 `SIGNOFF PASS maardu_ecmp: 29 passed; not applicable: frozen, antenna, levels, faults, record`
-in 1 h 50 min. Its figures are committed as [runs/signoff.csv](runs/signoff.csv),
-and the record is [runs/release-1.2.rst](runs/release-1.2.rst). `make release`
-and a third draw of the sampled checks did not fit in the session; they are
-to start first in the next one, on this build.
+in 1 h 50 min. Its figures are committed as [runs/signoff.csv](runs/signoff.csv).
+`make release SIGNOFF_JOBS=12` then ran on the same build and ended
+`SIGNOFF PASS maardu_ecmp: 30 passed; not applicable: frozen, antenna, levels, faults`
+in 2 h 0 min, its record check holding the figures to that file. The record
+is [runs/release-1.2.rst](runs/release-1.2.rst). A third draw of the sampled
+checks on that build (`--only drc,mutants --seed 12`) passed, but left five
+mutants alive, which new benches now answer
+([runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)).
 
 Figures below come from the whole run of `make signoff` at `076aed7` ("1.2
 run") unless the last column names another of its steps. The project's list of
@@ -188,9 +192,11 @@ is [runs/r25-clock-tree-and-scan-enable.rst](runs/r25-clock-tree-and-scan-enable
 | sign-off hold, SS / TT / FF, both modes | +20.0 / +13.1 / +6.2 ps | +17.4 / +13.3 / +7.1 ps in both modes (flow +17.5 / +13.3 / +7.3) | at least 5 ps, flow within 1 ps |
 | port registers from the mean, SS / TT / FF | 18.6 / 14.2 / 12.1 ps | 27.6 / 21.1 / 17.3 ps | within 33.9 ps |
 | IR drop, VDD / VSS | 2.51% / 2.31% | 2.20% / 2.11% | within 3% |
-| CI | 4,840 s beside the release run, 1 of 9 steps failed (the proof undecided) | 1,853 s at `de9c16c`, pinned to 8 cores beside layout runs, 10 of 10 passed; not yet timed alone | near 30 minutes alone |
+| CI | 4,840 s beside the release run, 1 of 9 steps failed (the proof undecided) | 1,501 s alone at `e08e0ab`, 1,549 s at `52cca80` beside the release run's audits, 10 of 10 passed in both | near 30 minutes alone: met |
 
-Three aims are missed, each after more than three attempts:
+Three aims are missed. Insertion, hold buffers and cell area had more than
+three attempts each (the tree trials); utilization had three (x24 to x26),
+of which x26 meets it in the flow but is not signed off:
 
 - **Insertion (best 353.1 ps, x17).** SLVT buffers took 65 ps off, and the
   tree stayed 9 to 12 levels deep. The tree builder hangs each clock gate high
@@ -210,8 +216,15 @@ Three aims are missed, each after more than three attempts:
   (x14) saved 370 input buffers and cost 2,100 register-to-register ones.
 - **Cell area and utilization.** The SLVT gates' tree took more hold buffers
   than r24's, so the cells grew 16.5% over the scan netlist against the 14%
-  that the outline allows, and r25 uses 63.4% of the free area. The outline
-  was not derived again; it is 1.1's.
+  that the outline allows, and r25 uses 63.4% of the free area. Derived
+  again (trials x24 to x26), the outline first widened the west band and
+  global route overflowed over the flow's limit (x24); a taller spine took
+  fewer repairs and ended at 60.9% with an SRAM clock 117 ps early (x25); an
+  allowance of 15% with a slightly taller spine ended at 62.1% with setup
+  +18.2 ps and FF hold +5.0 ps in the flow (x26), which is not signed off or
+  released
+  ([runs/x24-x26-outline-for-62-percent.rst](runs/x24-x26-outline-for-62-percent.rst)).
+  The released outline is 1.1's.
 
 Closed in 1.2:
 
@@ -241,16 +254,19 @@ Closed in 1.2:
   mutants checks, where the same draw, run again, catches 20 of 20 control
   mutants; a release run does not count it. See
   [runs/survivor-94.rst](runs/survivor-94.rst).
-- **CI.** Independent steps run side by side and the proof's budget is 2,400 s
-  (below, and [runs/ci-time.rst](runs/ci-time.rst)).
+- **CI.** Independent steps run side by side and the proof's budget is 2,400 s.
+  Alone on the machine CI takes 1,501 s (below, and
+  [runs/ci-time.rst](runs/ci-time.rst)).
+- **The release run.** `make release` on the 1.2 build passed (30 passed), the
+  first release run to complete since 1.0.
 
 Still open:
 
-- **The release run of 1.2**, and a third draw of the sampled checks
-  (`signoff run --only drc,mutants --seed N`): `make signoff` took the rest of
-  the session, and both are to start first in the next one, on the same build.
-- **CI's time alone.** CI was timed at `de9c16c` pinned to 8 cores beside
-  layout runs (1,853 s), not on an idle machine, and not beside a sign-off run.
+- **Survivors of the third draw.** The `--seed 12` draw on the 1.2 build
+  left four mutants of the whole design and one control mutant alive. Each
+  gets a better test (below, and
+  [runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)); the release run
+  counts only the locked bench.
 - **Global route overflow.** The last global route leaves 16 gcell edges up to
   2 tracks over in r25 (22 in r24); the detailed router clears them, as in
   every run from r11. They lie where the west band meets the macro columns at
@@ -301,12 +317,14 @@ for the proof. Each step is judged on its own and logs to
 reports each step as it ends, the logs follow in step order, and the run closes
 with `N passed, N failed`, failing if any step failed.
 
-`.ci/run` from a clean build at `de9c16c`, pinned to 8 of the 15 cores beside
-other work, passed 10 of 10 steps in 1,853 s. At `60f2044`, with the steps one
+`.ci/run` from a fresh clone with an empty HOME, alone on the machine at
+`e08e0ab`, passed 10 of 10 steps in 1,501 s, and in 1,549 s at `52cca80`
+beside the release run of 1.2. At `de9c16c`, pinned to 8 of the 15 cores beside
+other work, it took 1,853 s. At `60f2044`, with the steps one
 after another, it took 4,840 s beside the release run, and the proof of the
 final netlist ended undecided at 848 s of its 1,200 s budget; the budget is
 now 2,400 s ([tools/](tools/README.rst), Equivalence).
-[runs/ci-time.rst](runs/ci-time.rst) has both runs. The unit and lane runs and
+[runs/ci-time.rst](runs/ci-time.rst) has the runs. The unit and lane runs and
 every other own check run in `make own-checks`, which `make signoff` runs too.
 For release 1.2, `make signoff` from a clean clone took 11 minutes for
 synthesis and the flow, 25 for the own checks, 8 for the hand-off views and
