@@ -48,8 +48,9 @@ mutants alive, which new benches now answer
 
 Figures below come from the whole run of `make signoff` at `076aed7` ("1.2
 run") unless the last column names another of its steps. The project's list of
-open items, `signoff/pending`, holds one row of its own (global route overflow,
-below), which names no sign-off check. The records of earlier releases are
+open items, `signoff/pending`, held one row of its own at the release (global
+route overflow, below), and now a second (the IPv4 fragment flag at header
+bytes 32 and 40, which serves no function); neither names a sign-off check. The records of earlier releases are
 [runs/release-1.0.rst](runs/release-1.0.rst) and
 [runs/release-1.1.rst](runs/release-1.1.rst) (1.1's release run was ended after
 24 checks had passed and was not run again); `f9c3921` and `63208b5` still
@@ -86,6 +87,10 @@ shape moved past an edge, scan shift through every chain, the reset run from
 unknown values, SLVT share and utilization, clock insertion with the SRAM
 clock window, the bank group table, the pipeline latencies, the equivalence
 of the synthesized netlist and its failing case, and the hold buffer count.
+The locator and access benches, added after the release
+([runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)), are own checks
+too now (`make locator-bench`, `make access-bench` and their `-wrong`
+targets); they ran on their own, not in a `make signoff`.
 The hand-off checks pass: the views agree, failing on their six bad copies,
 and the shift SDC times every register in OpenSTA, failing with `scan_en`
 held at 1.
@@ -263,10 +268,13 @@ Closed in 1.2:
 Still open:
 
 - **Survivors of the third draw.** The `--seed 12` draw on the 1.2 build
-  left four mutants of the whole design and one control mutant alive. Each
-  gets a better test (below, and
-  [runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)); the release run
-  counts only the locked bench.
+  left four mutants of the whole design and one control mutant alive. The new
+  locator and access benches catch all five (the same draw run again: 30 of
+  30 and 20 of 20), but a release counts only the locked bench, which still
+  misses them ([runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)).
+- **Logic that serves no function.** The IPv4 fragment flag of a header at
+  byte 32 or 40 changes no result, since the ports behind such a header lie
+  past byte 47. The RTL is locked, so it stays, listed in `signoff/pending`.
 - **Global route overflow.** The last global route leaves 16 gcell edges up to
   2 tracks over in r25 (22 in r24); the detailed router clears them, as in
   every run from r11. They lie where the west band meets the macro columns at
