@@ -389,6 +389,10 @@ Writes to a register ignore data bits above its width, and reads return them as
 zero. Every other address is an ADDRESS error. All registers reset to zero, so
 after reset no locator block is enabled and the seed is zero.
 
+Each lane keeps its own copy of the registers, and every write reaches all
+copies at the same edge. A read returns lane 0's copy, so a copy that differed
+from the others would show only in that lane's results.
+
 Register sampling
 ~~~~~~~~~~~~~~~~~
 

@@ -121,5 +121,6 @@ Weaknesses
   the read latency is given as about 6 edges, no bound is given for reads and
   writes under traffic, and it does not say which lookup the compare at a drain
   edge covers. The bench takes the idle latencies that it measures as its
-  reference. The per-lane copies of the locator registers are not stated.
+  reference. The per-lane copies of the locator registers were not stated;
+  the specification's register map now says so.
 - Only the seed-12 draw was run again. No other seed was drawn.
