@@ -82,10 +82,26 @@ trial lie where the west band meets the macro columns (x near 50 um), as in
 r16's record. We did not trace which nets make the difference between the
 trials.
 
+Sign-off's slack check on x26
+-----------------------------
+
+``signoff run signoff/maardu_ecmp.toml --only slack -j 8`` on x26's build
+passed, 36 of 36 items::
+
+   setup/func/SS   0.030176 ns, g_bank[3].u_bank_group.g_macro[2].u_sram.u_macro/rd_out[53] to g_bank[3].u_bank_group...
+   hold/func/SS    0.019194 ns, g_lane[1].u_lane.entry_h3[26]$_DFF_P_/QN to g_lane[3].u_registers.locator_prefix[...
+   hold/func/TT    0.012376 ns, u_config.member_read_start[3]$_SDFF_PP0_/QN to g_bank[3].u_bank_group.pending_data...
+   hold/func/FF    0.006342 ns, hdr_group[6] to g_lane[0].u_lane.group_h0[6]$_DFF_P_/D
+
+Sign-off reads setup 12.0 ps better than the flow (+30.2 against +18.2 ps)
+and FF hold 1.3 ps better (+6.3 against +5.0 ps), on an input path, so the
+flow's figures are not within 1 ps of sign-off's on this layout as they are on
+r25. SS and TT hold agree within 0.1 ps. We did not find out why; the flow's
+reference register for the port budgets is the first place to look.
+
 Not run
 -------
 
-Sign-off on x24 and x25, and the whole sign-off run on x26. The slack check
-alone on x26 is given below if it ended in the session. None of the trials is
+Sign-off on x24 and x25, and every sign-off check but slack on x26. None of the trials is
 released: a new outline needs ``make signoff`` and a release run, which the
 session had no time for, and would move the pins and the integration notes.

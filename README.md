@@ -226,8 +226,9 @@ of which x26 meets it in the flow but is not signed off:
   global route overflowed over the flow's limit (x24); a taller spine took
   fewer repairs and ended at 60.9% with an SRAM clock 117 ps early (x25); an
   allowance of 15% with a slightly taller spine ended at 62.1% with setup
-  +18.2 ps and FF hold +5.0 ps in the flow (x26), which is not signed off or
-  released
+  +18.2 ps and FF hold +5.0 ps in the flow (x26; sign-off's slack check alone
+  read +30.2 and +6.3 ps, so the flow is not within 1 ps there), which is not
+  signed off or released
   ([runs/x24-x26-outline-for-62-percent.rst](runs/x24-x26-outline-for-62-percent.rst)).
   The released outline is 1.1's.
 
