@@ -129,6 +129,12 @@ alone reported::
    PASS  routing      6 of 6 items passed, 757 s
    equiv netlist build/flow/final.v: EQUIVALENT, exit 0, 31 s wall
 
+Once the locator and access benches were added as extra benches, ``.ci/run``
+ran alone once more, at 3eea1b0 from 05:17:34 UTC. It passed 10 of 10 steps in
+1,493 s. The bench step, which now builds and runs three extra benches, took
+563 s (455 s before), beside the flow and not on the longest chain, which
+ended with the routed checks at 1,488 s.
+
 What was not checked
 --------------------
 

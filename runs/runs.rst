@@ -71,6 +71,7 @@ with 30 (2 h 0 min, CI and a third draw beside its last hour); see
 ``release-1.2.rst``. The third draw (``--only drc,mutants --seed 12``) and
 the tests that answer its survivors are in ``draw-12-survivors.rst``. Slack checks of
 trial layouts (``--only slack``): x1c (shift hold -34.5 ps on one ``SE`` pin)
-and r24a (pass), in ``r23-hold-at-every-corner.rst``. r16 stopped in its setup stage (see its record); its
+and r24a (pass), in ``r23-hold-at-every-corner.rst``; x26 (pass, setup +30.2 ps and
+FF hold +6.3 ps), in ``x24-x26-outline-for-62-percent.rst``. r16 stopped in its setup stage (see its record); its
 figures are from the hold stage. r18 is not signed off by the cell check
 (utilization under 59%). n/r: not recorded.

@@ -327,7 +327,8 @@ reports each step as it ends, the logs follow in step order, and the run closes
 with `N passed, N failed`, failing if any step failed.
 
 `.ci/run` from a fresh clone with an empty HOME, alone on the machine at
-`e08e0ab`, passed 10 of 10 steps in 1,501 s, and in 1,549 s at `52cca80`
+`e08e0ab`, passed 10 of 10 steps in 1,501 s, at `3eea1b0` with the two new
+benches in 1,493 s, and in 1,549 s at `52cca80`
 beside the release run of 1.2. At `de9c16c`, pinned to 8 of the 15 cores beside
 other work, it took 1,853 s. At `60f2044`, with the steps one
 after another, it took 4,840 s beside the release run, and the proof of the
