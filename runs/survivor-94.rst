@@ -110,7 +110,7 @@ With bank group 1's flop forced to 0 and the bench's checks turned into prints
 (a copy in the build folder with the stimulus and checks that dfe9f3f commits),
 2 of the 6 member reads of copy 1 came one edge late in every round, 16 of 48
 in all, and every write kept its timing. At dfe9f3f the bench and the four
-faulty runs, built with Verilator as sign-off builds them, gave the same
+faulty runs, built with sign-off's simulator as sign-off builds them, gave the same
 verdicts and lines.
 
 Sign-off's mutants draw with seed 11 (``build/signoff-mut11``, its report and
