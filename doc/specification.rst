@@ -511,8 +511,11 @@ and their vias end inside the same margin. Only the M7 straps, which are the
 block's supply pins, run on to the south and north edges.
 
 The die is computed by the floorplan script from the macro rows and the
-measured cell area, so that the placed cells fill 62% of the area left by the
-macros, halos, channels, rings, notch and edge margin. The plan's estimate was
+measured cell area, so that the cells fill 62% of the area left by the
+macros, halos, channels, rings, notch and edge margin. At the end of the flow,
+with the clock tree, the repairs and the hold buffers in, the standard cells
+(taps, fill and decaps left out) fill 62% of the rows' area within half a
+point: 61.5% to 62.5%. The plan's estimate was
 about 23,100 um2 of free area for 14,300 um2 of cells. The run records give the
 measured outline.
 

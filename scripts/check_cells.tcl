@@ -3,10 +3,9 @@ source scripts/read_layout.tcl
 open_report check-cells cells.rpt
 
 set slvt_limit 28.0
-# The west band was sized for the target with tree and repair cells guessed at 10% of the
-# cell area, about 5 points of utilization. Three points either way still takes a guess
-# that was off by half, and above 65% legalization and repair start to run out of room.
-set utilization_tolerance 3.0
+# The specification (Floorplan) asks for 62% of the free area within half a point on the
+# final layout, with the tree, repairs and hold buffers in.
+set utilization_tolerance 0.5
 
 read_layout
 note "layout $layout_def, read with the tech, cell and macro LEFs of the settings (no timing views needed)"
