@@ -96,7 +96,7 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # Final timing at SS, TT and FF, one session after another
 FINAL_TIMING := $(FLOW_BUILD)/reports/12_final.txt $(FLOW_BUILD)/reports/12_final_tt.txt $(FLOW_BUILD)/reports/12_final_ff.txt
-final_corner  = FLOW_CORNER=$(1) $(PNR) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_$(1).log 2>&1 \
+final_corner  = FLOW_CORNER=$(1) $(OPENROAD) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_$(1).log 2>&1 \
                   || { tail -5 $(FLOW_BUILD)/logs/12_final_$(1).log; exit 1; }
 
 final-timing: $(FINAL_TIMING)
