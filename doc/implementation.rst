@@ -123,11 +123,18 @@ stage              what it does
 10 setup           On the open extractor's parasitics, slew repair (which also buffers
                    the scan enable root's net before the whole tree is held), then setup
                    and hold repair at SS.
-11 hold            Hold repair at FF, then at TT, each on fresh parasitics in a session
-                   of its own, only where an end misses 8 ps, with the kit's hold delay
-                   cells.
+10 recover         Downsizing at SS: each logic or repair cell with more than 45 ps at
+                   its output and 40 ps of hold at SS takes the next smaller cell of its
+                   function (or LVT for SLVT), batch by batch, while every output keeps
+                   40 ps.
+11 hold            Hold repair at FF, again at FF on the first pass's extracted routes,
+                   then at TT, each on fresh parasitics in a session of its own, only
+                   where an end misses 8 ps. A delay cell in front of such an end first
+                   grows to the next larger one, and new delay cells follow.
 12 final           Filler, final database, DEF and netlist (``make final``), parasitics
-                   and timing at SS, TT and FF (``make final-timing``), and utilization.
+                   and timing at SS, TT and FF (``make final-timing``, in OpenROAD's timer
+                   with each corner's reference register, as sign-off times them), and
+                   utilization.
                    ``make gds`` merges the cells' layouts.
 =================  ==========================================================================
 

@@ -7,7 +7,7 @@ PLACED_DEF := $(FLOW_BUILD)/6_place.def
 PLACED_PNG := $(FLOW_BUILD)/pictures/6_place.png
 export FLOW_BUILD NETLIST FUNC_SDC
 
-FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_setup 11_hold_fast 11_hold_typical 12_final
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan 6_place 7_cts 8_grt 9_route 10_setup 10_recover 11_hold_fast 11_hold_fast_again 11_hold_typical 12_final
 
 .PHONY: place cts grt route hold setup final congestion-picture power-sources floorplan check-floorplan check-floorplan-wrong \
         check-floorplan-routed check-floorplan-notch-wire clean-flow readme-picture final-timing FORCE
@@ -48,10 +48,14 @@ $(STAGE_STAMPS)/9_route.sum: $(FLOW_BUILD)/8_grt.odb
 $(STAGE_STAMPS)/9_route.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/8_grt.def $(FLOW_BUILD)/8_grt.guide $(PNR_HOOKS)
 $(STAGE_STAMPS)/10_setup.sum: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_route_reference.txt
 $(STAGE_STAMPS)/10_setup.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl $(FLOW_BUILD)/9_route.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/11_hold_fast.sum: $(FLOW_BUILD)/10_setup.odb $(FLOW_BUILD)/9_route_reference.txt
-$(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/10_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
-$(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast.odb $(FLOW_BUILD)/9_route_reference.txt
-$(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/10_recover.sum: $(FLOW_BUILD)/10_setup.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/10_recover.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/downsize.tcl $(FLOW_BUILD)/10_setup.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_fast.sum: $(FLOW_BUILD)/10_recover.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/11_hold_fast.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/10_recover.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_fast_again.sum: $(FLOW_BUILD)/11_hold_fast.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/11_hold_fast_again.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
+$(STAGE_STAMPS)/11_hold_typical.sum: $(FLOW_BUILD)/11_hold_fast_again.odb $(FLOW_BUILD)/9_route_reference.txt
+$(STAGE_STAMPS)/11_hold_typical.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt flow/eco_route.tcl flow/hold_repair.tcl $(FLOW_BUILD)/11_hold_fast_again.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 $(STAGE_STAMPS)/12_final.sum: $(FLOW_BUILD)/11_hold_typical.odb $(FLOW_BUILD)/9_route_reference.txt
 $(STAGE_STAMPS)/12_final.sum: STAMP_INPUTS = flow/settings_route.tcl $(FLOW_BUILD)/9_route_reference.txt $(FLOW_BUILD)/11_hold_typical.def $(wildcard constraints/*.sdc) $(PNR_HOOKS)
 
@@ -84,8 +88,10 @@ $(FLOW_BUILD)/9_route_reference.txt: $(FLOW_BUILD)/9_route.spef flow/clock_arriv
 	python3 scripts/reference_register.py $(foreach corner,ss tt ff,--corner $(corner) $(ARRIVALS)/$(corner).txt $(ARRIVALS)/$(corner)_latency.txt) $@
 
 $(FLOW_BUILD)/10_setup.odb: $(FLOW_BUILD)/9_route.spef $(FLOW_BUILD)/9_route_reference.txt
-$(FLOW_BUILD)/11_hold_fast.odb: $(FLOW_BUILD)/10_setup.spef
-$(FLOW_BUILD)/11_hold_typical.odb: $(FLOW_BUILD)/11_hold_fast.spef
+$(FLOW_BUILD)/10_recover.odb: $(FLOW_BUILD)/10_setup.spef
+$(FLOW_BUILD)/11_hold_fast.odb: $(FLOW_BUILD)/10_recover.spef
+$(FLOW_BUILD)/11_hold_fast_again.odb: $(FLOW_BUILD)/11_hold_fast.spef
+$(FLOW_BUILD)/11_hold_typical.odb: $(FLOW_BUILD)/11_hold_fast_again.spef
 
 # The last stage writes the final database, DEF and netlist under fixed names. Its parasitics
 # and timing follow apart, since the GDS, the routed checks and the proof need neither.

@@ -43,9 +43,41 @@ proc repair_hold {margin} {
   # shift by 37 ps at SS (run r21).
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $::hold_cells
+  grow_hold_buffers $margin
   repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::hold_cells
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# A hold buffer in front of an end that still misses takes the next larger delay cell before
+# any new cell goes in. New cells made chains of two to four buffers on 4,077 of r25's 11,053,
+# where one larger cell gives the same delay in fewer sites (HB1 to HB4 take 4 to 7 sites for
+# about 12 to 32 ps at FF).
+proc grow_hold_buffers {margin} {
+  set block [ord::get_db_block]
+  set grown 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changes {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $::hold_cells $master]
+      if {$index < 0 || $index == [llength $::hold_cells] - 1} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $margin} {
+        lappend changes [$inst getName] [lindex $::hold_cells [expr {$index + 1}]]
+      }
+    }
+    foreach {name master} $changes {
+      replace_cell $name $master
+    }
+    incr grown [expr {[llength $changes] / 2}]
+    if {[llength $changes] == 0} {
+      break
+    }
+  }
+  puts "hold: $grown steps of hold buffers to a larger delay cell"
 }
 
 # Timing set-up of the stages after the clock tree. On the routed stages the port budgets
