@@ -36,7 +36,7 @@ set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
 # Port budgets count from g_lane[1].u_registers.locator_prefix[694]$_SDFFE_PP0P_/CLK, the register nearest the mean clock arrival at every corner:
-# its arrival less the mean is SS +0.0 ps, TT -0.2 ps, FF -0.2 ps on the final layout.
+# its arrival less the mean is SS +0.1 ps, TT -0.2 ps, FF -0.2 ps on the final layout.
 set outside [list -clock clk -reference_pin [get_pins {g_lane[1].u_registers.locator_prefix[694]$_SDFFE_PP0P_/CLK}]]
 
 # Tester budget on every port, scan_en included

@@ -51,6 +51,14 @@ r25   final      SLVT gates, SRAM taps   +69.6 (ext)   0         +7.3     16 edg
 x24   global rt  outline for 16.5%       -7.7 (grt)    -0.01     +0.7     38 edges    not run  n/r             n/r
 x25   final      outline, taller spine   +29.9 (ext)   0         +7.7     15 edges    n/r      16,242 (60.9%)  98,329, 22,169
 x26   final      outline for 15%         +18.2 (ext)   0         +5.0     30 edges    n/r      16,360 (62.1%)  100,216, 22,169
+x27   final      router's recovery       +69.5 (ext)   0         +6.5     16 edges    n/r      as r25          as r25
+x28   final      enable 32, shrink       -14.4 (ext)   n/r       n/r      18 edges    n/r      16,013 (61.3%)  97,292, 22,169
+x29   final      shrink after hold       +22.5 (ext)   0         +2.6     18 edges    n/r      16,007 (61.3%)  97,251, 22,169
+x30   global rt  100 rip-up rounds       as x29        as x29    as x29   18 edges    n/r      as x29          as x29
+x31   final      shrink, hold floor      +10.1 (ext)   0         +3.5     15 edges    n/r      16,295 (62.4%)  99,698, 22,169
+x32   final      shrink margin 40 ps     +30.8 (ext)   0         +3.6     15 edges    n/r      16,301 (62.4%)  99,641, 22,169
+x33   final      hold reference by SDC   +30.7 (ext)   0         +2.7     15 edges    n/r      16,302 (62.4%)  99,637, 22,169
+x34   final      second FF hold pass     +30.8 (ext)   0         +5.5     15 edges    n/r      16,302 (62.4%)  99,658, 22,169
 ====  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
