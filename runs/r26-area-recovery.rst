@@ -81,15 +81,15 @@ over, above r25's 16.
 
 x29: run after the hold repairs, the downsizing left SS setup at +22.5 ps,
 but its new routing of 10,684 cells moved clock wires, and FF hold fell from
-+10.3 to +2.6 ps on a register-to-register path whose capture clock came
-3.2 ps later. x30 added rip-up rounds to the final global route; the overflow
++10.3 to +2.6 ps on a register-to-register path. On another end the capture
+clock came 3.2 ps later than before the downsizing. x30 added rip-up rounds to the final global route; the overflow
 stayed at 18 edges, and the layout equalled x29's.
 
 x31 and x32 went back to r25's placement (scan enable tree as released, 15
 global route edges over by up to 2 tracks) and ran the downsizing before the
 hold repairs, skipping cells whose SS hold slack is under 40 ps. x31 (margin
-25 ps) ended at +10.1 ps at SS after extraction, which took 14.6 ps off the
-router's figure on an SRAM read path. x32 (margin 40 ps) kept +30.8 ps. Both
+25 ps) ended at +10.1 ps at SS on an SRAM read path, 14.6 ps under the
+router's figure after the downsizing (+24.7 ps). x32 (margin 40 ps) kept +30.8 ps. Both
 ended with an input at 3.5 to 3.6 ps of FF hold slack, where the FF repair had
 aimed at 8 ps: the delay cells of that repair gave less delay once routed.
 
@@ -115,3 +115,46 @@ some do not: r25 ended at +7.3 ps (router), x32 at +3.6 ps. We did not find
 what the repair itself aims at internally. A second
 repair on the extracted routes of the first sees the real wires, and needs few
 cells. The margin stays at 8 ps.
+
+Result: r26
+-----------
+
+x34 went into the flow as committed (3836a5f to b3d8f01), and ``make signoff``
+rebuilt it from a clean clone as r26 (``release-1.3.rst``). By class, from
+``scripts/cell_classes.py`` on the final DEFs::
+
+   class                      r25 (1.2)              r26 (1.3)
+   registers and clock gates  22,245    8,101.8      22,245    8,101.8 um2
+   logic (netlist)            48,605    5,262.4      48,605    5,157.3
+   repair, rebuilt logic       9,665    1,202.4       9,665    1,166.5
+   hold buffers               11,053      758.6       9,619      715.0
+   repair, buffers             5,781      498.4       5,781      439.7
+   clock tree                  1,403      375.4       1,403      375.4
+   scan enable tree            2,079      324.4       2,079      324.4
+   repair, slew                  142       13.9         142       12.3
+   port buffers and scan         119        9.6         119        9.6
+   all                       101,092   16,547.0      99,658   16,301.9
+   utilization of 26,107.5 um2          63.4%                  62.4%
+
+The downsizing took 201.4 um2 off the logic and repair cells (19,126 changes
+in four passes, 14,918 in the first) and left 38.7 ps at SS on the router's
+estimates; once
+extracted the worst path kept +30.8 ps. The hold repair at FF grew 3,060
+delay cells and added 5,816 new ones where r25 added 7,267, and the second FF
+pass grew 16 and added 17. Hold buffers behind another hold buffer fell from
+4,077 to 2,639, and HB4 cells rose from 523 to 1,990.
+
+Global route left 15 edges over by up to 2 tracks (r25 16). Slack at the end
+of the flow, which now equals sign-off's: setup +30.8 ps at SS, hold +18.1,
++13.7 and +5.5 ps at SS, TT and FF. Sign-off's ``--only slack`` on x34 read the
+same in both modes (shift setup +5,806 ps at SS).
+
+Not done
+--------
+
+The scan enable tree with 32-load leaves (x28) saved 159 um2 and 1,038 cells,
+but moved the placement so that global route left 18 edges over, above r25's
+16, and it was set back. An own clock trunk along the west band was not
+tried. The second FF pass leaves FF hold at +5.5 ps, half a picosecond over
+the specification's 5 ps; a third pass or a larger margin on the second was
+not tried.
