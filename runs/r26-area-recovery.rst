@@ -1,5 +1,5 @@
 r26: area recovery on the released outline
-=========================================
+==========================================
 
 Release 1.2's layout r25 filled 63.4% of the free area (16,547.0 um2 on
 26,107.5 um2) against the specification's 62% within half a point, and kept
