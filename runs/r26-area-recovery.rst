@@ -43,28 +43,24 @@ fewer sites: HB1 to HB4 take 4 to 7 sites for about 12 to 32 ps at FF.
 Trials
 ------
 
-=====  ===========================================================  ============
-trial  change (each on the previous unless named)                   result
-=====  ===========================================================  ============
-x27    router's own recovery (``repair_timing -recover_power 100``)  no change
-       after the setup repair, on routed and on global-route
-       parasitics, with the area price at 20 and at 1.2
-x28    scan enable leaves of 32 loads (16), hold buffers grown      61.3%, SS
-       before new ones, own downsizing before the hold repairs      setup -14.4
-       (margin 25 ps)
-x29    x28 with the downsizing after the hold repairs               61.3%, FF
-                                                                    hold +2.6
-x30    x29 with 100 rip-up rounds in global route                   18 edges,
-                                                                    as x29
-x31    scan enable as released, hold buffers grown, downsizing      62.4%, SS
-       before the hold repairs with a hold floor of 40 ps at SS     setup +10.1,
-                                                                    FF hold +3.5
-x32    x31 with a setup margin of 40 ps                             62.4%, FF
-                                                                    hold +3.6
-x33    x32 with the hold stages' reference register picked by the   FF hold
-       router's SDC reader for each corner                          +2.7
-x34    x32 with a second FF hold pass on extracted routes           r26
-=====  ===========================================================  ============
+Each trial changes the one before it unless it names another.
+
+- x27: the router's own recovery (``repair_timing -recover_power 100``) after
+  the setup repair, on routed and on global-route parasitics, with the area
+  price at 20 and at 1.2. No change.
+- x28: scan enable leaves of 32 loads (16), hold buffers grown before new
+  ones, own downsizing before the hold repairs (margin 25 ps). 61.3%, SS
+  setup -14.4 ps.
+- x29: x28 with the downsizing after the hold repairs. 61.3%, FF hold +2.6 ps.
+- x30: x29 with 100 rip-up rounds in the last global route. 18 edges over, as
+  x29.
+- x31: scan enable tree as released, hold buffers grown, downsizing before the
+  hold repairs with a hold floor of 40 ps at SS. 62.4%, SS setup +10.1 ps, FF
+  hold +3.5 ps.
+- x32: x31 with a setup margin of 40 ps. 62.4%, FF hold +3.6 ps.
+- x33: x32 with the hold stages' reference register picked by the router's
+  SDC reader for each corner. FF hold +2.7 ps.
+- x34: x32 with a second FF hold pass on extracted routes. Released as r26.
 
 x27: the router's recovery printed its table and changed no cell, with the
 area price of the placement stage (20% of area for 1% of the period) and with
