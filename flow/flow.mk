@@ -100,18 +100,18 @@ $(FLOW_BUILD)/final.odb: $(STAGE_STAMPS)/12_final.sum
 	$(PNR) -no_init -exit flow/12_final.tcl > $(FLOW_BUILD)/logs/12_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/12_final.log; exit 1; }
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
-# Final timing at SS, TT and FF, one session after another
+# Final timing at SS, TT and FF, one session for each, side by side
 FINAL_TIMING := $(FLOW_BUILD)/reports/12_final.txt $(FLOW_BUILD)/reports/12_final_tt.txt $(FLOW_BUILD)/reports/12_final_ff.txt
-final_corner  = FLOW_CORNER=$(1) $(OPENROAD) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_$(1).log 2>&1 \
-                  || { tail -5 $(FLOW_BUILD)/logs/12_final_$(1).log; exit 1; }
+final_corner  = FLOW_CORNER=$(1) $(OPENROAD) -no_init -exit flow/12_final_corner.tcl > $(FLOW_BUILD)/logs/12_final_$(1).log 2>&1
 
 final-timing: $(FINAL_TIMING)
 
 $(FINAL_TIMING) &: $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/9_route_reference.txt flow/12_final_corner.tcl flow/settings.tcl \
                  flow/settings_route.tcl
-	$(call final_corner,ss)
-	$(call final_corner,tt)
-	$(call final_corner,ff)
+	$(call final_corner,ss) & slow=$$!; \
+	$(call final_corner,tt) & typical=$$!; \
+	$(call final_corner,ff) & fast=$$!; \
+	wait $$slow && wait $$typical && wait $$fast || { tail -5 $(FLOW_BUILD)/logs/12_final_??.log; exit 1; }
 
 # The viewer waits at its prompt after an error, so the picture has a time limit.
 $(FLOW_BUILD)/pictures/%.png: $(FLOW_BUILD)/%.def scripts/layout_picture.tcl
