@@ -5,7 +5,7 @@ Maardu-ECMP integration notes
 between the header parser and the rewrite stage. It is a flat hard block in
 ASAP7 with a notch in its north-east corner, so that the neighbouring meter
 block's SRAM stack can sit there. The figures below are read from the final
-layout of release 1.2 (run r25), as ``make signoff`` built it from a clean
+layout of release 1.3 (run r26), as ``make signoff`` built it from a clean
 clone.
 
 Views
@@ -137,7 +137,7 @@ functional mode ``scan_en`` must be low. The hand-off SDC files name one
 register as the reference pin of every budget, so that a flat chip timing
 run sees the same budgets. It is the register whose clock arrival lies
 nearest the mean at every corner (``g_lane[1].u_registers.locator_prefix[694]$_SDFFE_PP0P_``),
-at the mean at SS and 0.2 ps before it at TT and FF, as ``make handoff`` reads
+0.1 ps after the mean at SS and 0.2 ps before it at TT and FF, as ``make handoff`` reads
 it on the final layout.
 
 Note that a timing engine counts a ``-reference_pin`` budget from that
@@ -163,9 +163,9 @@ and its extracted parasitics. Each corner was read in a session of its own by
 ======  =====================  =================================
 corner  mean, all clock sinks  port registers (2800)
 ======  =====================  =================================
-SS      312.7 ps               299.9 to 340.6 ps, mean 307.7 ps
-TT      249.0 ps               238.3 to 270.2 ps, mean 245.0 ps
-FF      216.1 ps               205.8 to 233.5 ps, mean 212.6 ps
+SS      313.5 ps               300.3 to 342.0 ps, mean 308.3 ps
+TT      249.7 ps               239.1 to 271.6 ps, mean 245.5 ps
+FF      216.7 ps               206.4 to 234.8 ps, mean 213.0 ps
 ======  =====================  =================================
 
 The mean is taken over every clock sink: the 22,169 flops and the 40 SRAM
@@ -199,9 +199,9 @@ every 20 um (at y = 10 + 20k um) and one ``VSS`` strap every 20 um (at
 y = 20 + 20k um). Each crossing with a strap of the same net is a feed point
 of the block's static IR drop analysis, 231 for each net. ``make
 power-sources`` writes these points from the power grid. With them, release
-1.2's sign-off read a static drop of 15.4 mV (2.20% of the TT supply of 0.70 V)
-on ``VDD`` and 14.8 mV (2.11%) on ``VSS``, from the feed points to the cells,
-on the workload's power of 275.7 mW at TT. The specification allows 3% to the
+1.3's sign-off read a static drop of 15.4 mV (2.20% of the TT supply of 0.70 V)
+on ``VDD`` and 13.2 mV (1.88%) on ``VSS``, from the feed points to the cells,
+on the workload's power of 274.3 mW at TT. The specification allows 3% to the
 block alone; in the chip's hierarchy the chip grid's own drop adds to it, so
 the block's share must be agreed with the chip's budget. Against the SS supply
 of 0.63 V the same 15.4 mV is 2.44%.
@@ -272,11 +272,11 @@ OpenSTA with ``shift.sdc`` alone clocks every one of the 22,209 clock sinks
 and leaves no endpoint unconstrained, at SS and at FF, and it times the paths
 from every ``scan_in`` and to every ``scan_out`` (``make check-shift-sdc``).
 On the final layout OpenSTA reads no hold miss in shift mode, the worst at
-17.4 ps at SS and 6.9 ps at FF, and the worst setup at 5,806.9 ps at SS.
-``scan_en`` reaches its farthest ``SE`` pin 721.0 ps after the port at SS,
-so the shift models' setup arc for ``scan_en`` is 0.79 to 0.87 ns at SS and
-0.46 to 0.50 ns at FF over the tables' slews, and its hold arc 0.14 to 0.19 ns
-at SS. In release 1.1 the enable reached its farthest pin through a chain of
+18.1 ps at SS and 5.7 ps at FF, and the worst setup at 5,806.2 ps at SS.
+``scan_en`` reaches its farthest ``SE`` pin 713.6 ps after the port at SS,
+so the shift models' setup arc for ``scan_en`` is 0.76 to 0.87 ns at SS and
+0.45 to 0.50 ns at FF over the tables' slews and both edges, and its hold arc
+0.14 to 0.22 ns at SS. In release 1.1 the enable reached its farthest pin through a chain of
 33 buffers, 3.9 ns after the port, and its setup arc was about 3.5 ns at SS.
 Release 1.0 held ``scan_en`` at 1 in shift mode, and a first layout timed with
 it free missed hold by 37.0 ps at SS on one ``SE`` pin next to the enable

@@ -592,12 +592,24 @@ chain along the enable. Every SE pin sits behind four levels of the tree and
 the few buffers that the routed repair puts above the trunks, and the farthest
 is reached well inside 1.5 ns at SS (the release record gives the figures).
 
+Once setup is repaired on the routed design, cells with slack to spare are
+made smaller. Every logic or repair cell with more than 45 ps of setup slack
+at SS at its output, and at least 40 ps of hold slack there, takes the next
+smaller cell of its function (or LVT for SLVT), as long as every output keeps
+40 ps. This took 201 um2 off r26. It runs before the hold repairs at FF and
+TT, which see only their own corner and put delay cells on paths that the
+downsizing has slowed; the hold floor keeps it off the paths that are likely
+to get them.
+
 Hold is repaired with the kit's hold delay cells, only where an end misses its
 margin: at SS on the global routes, then on the extracted routed design at SS,
-FF and TT in turn, each in a session that loads that corner's views alone.
-Sign-off asks for 5 ps of hold at every corner and the routed repairs aim at
-8 ps, because the rerouting and repairs after each of them took up to 2 ps off
-it (run r24). ``scan_en``'s case analysis is lifted for these repairs. Shift
+FF, FF again and TT, each in a session that loads that corner's views alone.
+A delay cell in front of an end that still misses first grows to the next
+larger one, and new cells follow. Sign-off asks for 5 ps of hold at every
+corner and the routed repairs aim at 8 ps. The repair times the wires that it
+changes on estimates, and once routed its delay cells gave up to 5 ps less
+(run r26's record), so the second FF pass repairs on the first one's extracted
+routes. ``scan_en``'s case analysis is lifted for these repairs. Shift
 mode times ``scan_en`` with the same early edge as the functional mode's test
 budget, 0 ps from the mean arrival, so the same repairs cover the scan paths,
 and the enable tree's own delay covers the SE pins' hold. The routed design is extracted by the open extractor with

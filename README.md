@@ -10,10 +10,11 @@ on an outline whose north-east corner is notched for a neighbouring block.
 
 <img src="doc/routed_layout.png" width="300" alt="Routed design: west band of lane logic, south and north macro blocks, spine between them, notch at the north-east">
 
-*The routed design of run r25, release 1.2, drawn by `make readme-picture`.
-The west band holds the lanes (lane 0 at the south), the spine between the
-macro blocks holds the crossbar, bank group registers and configuration
-engine, and the notch is dark.*
+*The routed design of run r26, release 1.3, drawn with the commands of
+`make readme-picture` (`scripts/layout_picture.tcl`) from the release build's
+final DEF. The west band holds the lanes (lane 0 at the south), the spine
+between the macro blocks holds the crossbar, bank group registers and
+configuration engine, and the notch is dark.*
 
 ## Releases
 
@@ -22,83 +23,85 @@ engine, and the notch is dark.*
 | 1.0 | `f9c3921` | first release, layout of run r21 |
 | 1.1 | `63208b5` | every shape inside the outline, `scan_en` timed in shift mode, hold of at least 5 ps at every corner, 62% of the free area, supply pins in the models, layout of run r24 |
 | 1.2 | `076aed7` | SLVT clock tree 65 ps shallower, four-level scan enable tree, port budgets from sign-off's reference register, SRAM clock taps in rounds, word hold bench, CI steps side by side, layout of run r25 |
+| 1.3 | `b3d8f01` | cells back to 62% of the free area on 1.2's outline and pins (downsizing stage, larger hold delay cells before new ones, a second FF hold pass), flow's final timing equal to sign-off's, utilization check held to the specification's band, layout of run r26 |
 
-**Release 1.2 is signed off.** The whole run of `make signoff` at `076aed7`
-ended SIGNOFF PASS with 29 passed, and the release run (`make release`) on the
-same build ended SIGNOFF PASS with 30 passed. The records are
-[runs/release-1.0.rst](runs/release-1.0.rst),
-[runs/release-1.1.rst](runs/release-1.1.rst) (its release run was ended after
-24 checks had passed) and [runs/release-1.2.rst](runs/release-1.2.rst). The
-[release history](runs/release-history.rst) gives the account of 1.2's
-sign-off and of what each release changed.
+**Release 1.3 is signed off.** `make signoff` ran alone on the machine in a
+fresh clone at `b3d8f01` and ended SIGNOFF PASS with 29 passed. The release run (`make release`) on the same build started at once; its verdict is in the release record.
+The release records are [runs/release-1.3.rst](runs/release-1.3.rst), which
+holds the before-and-after table of 1.2 and 1.3, and, for the earlier
+releases, [runs/release-1.0.rst](runs/release-1.0.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.2.rst](runs/release-1.2.rst). The
+[release history](runs/release-history.rst) gives the account of each.
 
 ## Targets and results
 
-Figures come from the whole run of `make signoff` at `076aed7` ("1.2 run")
+Figures come from the whole run of `make signoff` at `b3d8f01` ("1.3 run")
 unless the last column names another of its steps. The targets are the
 specification's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at TT and FF | 678 ps, setup and hold slack >= 0 | sign-off slack check 36 of 36 items pass in both modes at SS, TT and FF, worst setup +69.6 ps (SS), hold +17.4 / +13.3 / +7.1 ps (SS / TT / FF) in functional and in shift mode | 1.2 run |
-| hold kept for flat chip timing | at least 5 ps at every corner | +7.1 ps, the thinnest | 1.2 run |
-| setup and hold at the end of the flow | >= 0, and hold within 1 ps of sign-off's | at SS / TT / FF, setup +69.6 / +134.5 / +163.9 ps, hold +17.5 / +13.3 / +7.3 ps | r25, rebuilt by `make signoff` |
-| scan shift at 100 MHz, `scan_en` timed | setup and hold >= 0 | worst shift setup +5,806 ps at SS (OpenSTA with the hand-off shift SDC reads the same), hold as in functional mode | 1.2 run |
-| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis (sign-off's count, 22,169 flops, 76 clock gates) and 40 macros, 101,092 standard cells after layout without taps and fillers, 11,053 of them hold buffers | synthesis, r25 |
-| utilization of the free area | 62% | 63.4% (16,547 um2 on 26,108 um2), own check allows 59% to 65% | r25 |
-| outline | at most 105,300 um2 | 267.894 x 381.240 um, 102,132 um2 | r25 |
-| every shape inside the outline | no shape past it but pins | none (own check `check-gds-outline`) | r25 |
-| SLVT share | at most 28% | 9.3% (9,422 of 101,092 cells), own check | r25 |
-| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops, shift simulation through every chain passes | r25 |
-| header registered to key registered | at most 5 cycles | 4 cycles on every lane (own latency check on the final netlist) | r25 |
-| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group (own latency check) | r25 |
-| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.2 run |
-| routing | clean, M1 to M7 only | 0 router violations, sign-off routing and drc pass (the deck ran on 211 of the die's 1053 windows, `--seed` draws others), lvs passes with the GDS's metal and vias traced to every pin (the kit has no LVS deck and no device is extracted) | 1.2 run |
-| static IR drop | within 3% per rail | 2.20% on VDD (15.4 mV of 0.70 V at TT, at (47.1, 148.0) um), 2.11% on VSS (14.8 mV) | 1.2 run |
-| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 27.6 / 21.1 / 17.3 ps (SS / TT / FF) from the mean, 0 of 2,800 port registers over, clock pin slew 22.4 ps at TT (limit 60 ps) | 1.2 run |
-| slew, capacitance | Liberty's limits | sign-off electrical pass, 13 items, every mode and corner | 1.2 run |
-| power | no limit, workload at 678 ps | 275.7 mW at TT on the workload, 188.1 mW of it in the macros and 22.2 mW in the clock network (an estimate, the SRAM views being typical-only) | 1.2 run |
-| equivalence | final netlist equal to the RTL | sign-off equiv proves 22169 of 22169 registers' next states equal to the synthesised netlist, and rtl proves 21267 of 22169 registers' next states and 287 of 287 outputs equal to the RTL, with 0 differences in 64 random runs of 20000 cycles (both with scan_en at 0 and the 24 scan outputs not compared), and the own proof of the final netlist runs in CI | 1.2 run |
+| clock, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty, hold also at TT and FF | 678 ps, setup and hold slack >= 0 | sign-off slack check 36 of 36 items pass in both modes at SS, TT and FF, worst setup +30.8 ps (SS), hold +18.1 / +13.7 / +5.5 ps (SS / TT / FF) in functional and in shift mode | 1.3 run |
+| hold kept for flat chip timing | at least 5 ps at every corner | +5.5 ps, the thinnest (FF) | 1.3 run |
+| setup and hold at the end of the flow | equal to sign-off's within 1 ps | setup +30.8 / +124.3 / +168.8 ps, hold +18.1 / +13.7 / +5.5 ps at SS / TT / FF, the same as sign-off's | r26, rebuilt by `make signoff` |
+| scan shift at 100 MHz, `scan_en` timed | setup and hold >= 0 | worst shift setup +5,806 ps at SS, hold as in functional mode | 1.3 run |
+| cells | about 80,000 planned, `LANES` = 4 | 78,953 after synthesis (sign-off's count, 22,169 flops, 76 clock gates) and 40 macros, 99,658 standard cells after layout without taps and fillers, 9,619 of them hold buffers | synthesis, r26 |
+| utilization of the free area | 62% within half a point | 62.4% (16,301.9 um2 on 26,107.5 um2), own check `check-cells` holds 61.5% to 62.5% | r26 |
+| outline | at most 105,300 um2 | 267.894 x 381.240 um, 102,132 um2, as 1.2 | r26 |
+| every shape inside the outline | no shape past it but pins | none (own check `check-gds-outline`) | r26 |
+| SLVT share | at most 28% | 2.3% (2,258 of 99,658 cells; 9.3% in 1.2, the downsizing took SLVT cells with slack to LVT), own check | r26 |
+| scan chains | at most 1,000 flops each | 24 chains of 917 to 924 flops, shift simulation through every chain passes | r26 |
+| header registered to key registered | at most 5 cycles | 4 cycles on every lane (own latency check on the final netlist) | r26 |
+| member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group (own latency check) | r26 |
+| throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.3 run |
+| routing | clean, M1 to M7 only | 0 router violations, sign-off routing and drc pass (the deck ran on 211 of the die's 1053 windows, `--seed` draws others), lvs passes with the GDS's metal and vias traced to every pin (the kit has no LVS deck and no device is extracted) | 1.3 run |
+| static IR drop | within 3% per rail | 2.20% on VDD (15.4 mV of 0.70 V at TT, at (44.8, 252.2) um), 1.88% on VSS (13.2 mV) | 1.3 run |
+| port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 28.3 / 21.8 / 18.0 ps (SS / TT / FF) from the mean, 0 of 2,800 port registers over, clock pin slew 22.6 ps at TT (limit 60 ps) | 1.3 run |
+| slew, capacitance | Liberty's limits | sign-off electrical pass, 13 items, every mode and corner | 1.3 run |
+| power | no limit, workload at 678 ps | 274.3 mW at TT on the workload (1.2: 275.7 mW), 86.3 mW of it outside the macros (1.2: 87.6 mW) and 22.3 mW in the clock buffers and gates, summed from sign-off's per-instance power (an estimate, the SRAM views being typical-only) | 1.3 run |
+| equivalence | final netlist equal to the RTL | sign-off equiv proves 22169 of 22169 registers' next states equal to the synthesised netlist, and rtl proves 21267 of 22169 registers' next states and 287 of 287 outputs equal to the RTL, with 0 differences in 64 random runs of 20000 cycles (both with scan_en at 0 and the 24 scan outputs not compared), and the own proof of the final netlist runs in CI | 1.3 run |
 
 ## Closed and open
 
-Release 1.2 worked on the clock tree and the scan enable. Its
-before-and-after table against 1.1, and the full account of what was closed
-and what stays open, are in the [release history](runs/release-history.rst).
+Release 1.3 brought the cells back into the specification's band on 1.2's
+outline and pins. Its before-and-after table against 1.2 is in
+[runs/release-1.3.rst](runs/release-1.3.rst), the trials in
+[runs/r26-area-recovery.rst](runs/r26-area-recovery.rst).
 
-Closed in 1.2:
+Closed in 1.3:
 
-- **Scan enable tree.** On r25 `scan_en` reaches its farthest `SE` pin in
-  721.0 ps at SS through 4 to 8 cells, where r24 had up to 61 cells and 3,908 ps
-  ([r25 record](runs/r25-clock-tree-and-scan-enable.rst)).
-- **Port budgets and SRAM clock taps.** The routed stages count port budgets
-  from sign-off's reference register, and the SRAM clock branches are tapped
-  in rounds ([r25 record](runs/r25-clock-tree-and-scan-enable.rst)).
-- **Survivor 94.** The word hold bench (`make hold-bench`) catches the word
-  hold stuck in any bank group ([runs/survivor-94.rst](runs/survivor-94.rst)).
-- **CI** runs its steps side by side, in 1,501 s alone on the machine at
-  `e08e0ab` ([runs/ci-time.rst](runs/ci-time.rst)).
-- **The release run** of 1.2 passed, the first to complete since 1.0.
+- **Utilization.** 62.4% of the free area where 1.2 had 63.4%. The own cell
+  check now holds the specification's band of 61.5% to 62.5% and fails on
+  1.2's layout.
+- **Cell area and hold buffers.** 16,301.9 um2 and 9,619 hold buffers, from
+  16,547.0 um2 and 11,053 ([r26 record](runs/r26-area-recovery.rst)).
+- **Flow and sign-off slack.** The flow's final timing runs in the same timer
+  as sign-off, with each corner's reference register, and equals sign-off's
+  on r25, x26 and r26. The 12 ps of x26 came from the router's timing of
+  output budgets ([runs/flow-and-signoff-slack.rst](runs/flow-and-signoff-slack.rst)).
+- **Hold buffers that read less once routed.** The repair times the wires it
+  changes on estimates; a second FF pass now repairs on extracted routes
+  ([r26 record](runs/r26-area-recovery.rst)).
+- **Power outside the macros** fell from 87.6 to 86.3 mW on the workload at TT, below 1.2's figure; the clock network's part is 22.3 mW (22.2 mW in 1.2).
 
-Missed in 1.2 (release history, section Aims missed):
+Missed, with their reasons in the release record:
 
-- **Clock insertion**, the register mean at SS, is 354.3 ps in r25 against at
-  most 340 ps (best trial 353.1 ps, x17).
-- **Hold buffers** number 11,053 in r25 against at most 5,800.
-- **Cell area and utilization.** r25 uses 63.4% of the free area. Trial x26
-  ends at 62.1% in the flow but is not signed off or released
-  ([runs/x24-x26-outline-for-62-percent.rst](runs/x24-x26-outline-for-62-percent.rst)).
+- **Power outside the macros** below 1.1's 84.7 mW (86.3 mW); the clock network was not changed.
+- **Clock insertion** (aim 340 ps) and **hold buffers** (aim 5,800) were not
+  worked on again; no own clock trunk was tried.
+- **FF hold** ends at +5.5 ps, half a picosecond over the specification's
+  5 ps.
 
-Still open (release history, section Still open):
+Still open:
 
-- **Survivors of the third draw.** Five mutants of the `--seed 12` draw on
-  the 1.2 build are caught by the new locator and access benches, but not by
-  the locked bench that a release counts
-  ([runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)).
-- **Global route overflow** of 16 gcell edges up to 2 tracks over in r25,
+- **Global route overflow** of 15 gcell edges up to 2 tracks over in r26,
   which the detailed router clears, and the **IPv4 fragment flag** at header
   bytes 32 and 40, which serves no function. Both are listed in
   `signoff/pending`, and neither names a sign-off check.
+- **Survivors of 1.2's third draw** are caught by the locator and access
+  benches, but not by the locked bench that a release counts
+  ([runs/draw-12-survivors.rst](runs/draw-12-survivors.rst)).
 - The lane branches in the clock tree and the crossbar placement stay as 1.1
   left them, and the SPEF files of the hand-off are one extraction under three
   names ([integration notes](doc/integration.rst)).
