@@ -11,19 +11,19 @@ started on the same build at once (below).
 Results
 -------
 
-==============================  ===========  ============================================
-step                            time         result
-==============================  ===========  ============================================
-synthesis and flow to GDS       17 min       layout r26, the same as trial x34 (its
-                                             ``8_grt.def`` byte for byte, and the same
-                                             utilization, area by class and stage reports)
-own checks                      about 25 min 26 of 26 pass, each failing case fails
-``make handoff``, views         about 10 min check-views passes, 6 failing cases fail;
-                                             check-shift-sdc passes at SS and FF and fails
-                                             with ``scan_en`` held at 1; the committed
-                                             SDC files equal the built ones
-whole run, ``--record``         1 h 48 min   SIGNOFF PASS, 29 passed
-==============================  ===========  ============================================
+==============================  =============  ============================================
+step                            time           result
+==============================  =============  ============================================
+synthesis and flow to GDS       17 min         layout r26, the same as trial x34 (its
+                                               ``8_grt.def`` byte for byte, and the same
+                                               utilization, area by class and stage reports)
+own checks                      about 25 min   26 of 26 pass, each failing case fails
+``make handoff``, views         about 10 min   check-views passes, 6 failing cases fail;
+                                               check-shift-sdc passes at SS and FF and fails
+                                               with ``scan_en`` held at 1; the committed
+                                               SDC files equal the built ones
+whole run, ``--record``         1 h 48 min     SIGNOFF PASS, 29 passed
+==============================  =============  ============================================
 
 The verdict::
 
