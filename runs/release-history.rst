@@ -1,11 +1,12 @@
 Release history
 ===============
 
-Maardu-ECMP has had three releases, each the layout of one run. Each release
+Maardu-ECMP has had four releases, each the layout of one run. Each release
 has a record of its own: `Release 1.0: make signoff from a clean clone, and
 the release run <release-1.0.rst>`_, `Release 1.1: make signoff from a clean
-clone, and the release run <release-1.1.rst>`_ and `Release 1.2: make signoff
-from a clean clone <release-1.2.rst>`_. The run table, `Runs <runs.rst>`_,
+clone, and the release run <release-1.1.rst>`_, `Release 1.2: make signoff
+from a clean clone <release-1.2.rst>`_ and `Release 1.3: make signoff from a
+clean clone <release-1.3.rst>`_. The run table, `Runs <runs.rst>`_,
 has one line for each run that decided something.
 
 +---------+-------------+----------------------------------------------------------------+
@@ -25,6 +26,12 @@ has one line for each run that decided something.
 |         |             | sign-off's reference register. SRAM clock taps in rounds. The  |
 |         |             | word hold bench for survivor 94. CI steps side by side. Layout |
 |         |             | of run r25.                                                    |
++---------+-------------+----------------------------------------------------------------+
+| 1.3     | ``b3d8f01`` | Cells back to 62% of the free area on 1.2's outline and pins:  |
+|         |             | a downsizing stage, larger hold delay cells before new ones,   |
+|         |             | and a second FF hold pass. The flow's final timing equal to    |
+|         |             | sign-off's. The own utilization check held to the              |
+|         |             | specification's band. Layout of run r26.                       |
 +---------+-------------+----------------------------------------------------------------+
 
 Sign-off of release 1.2

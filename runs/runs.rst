@@ -13,7 +13,8 @@ the free area. Each run's record is the file of its name; r16's record also
 holds the trials behind it, r17 to r21 share ``r17-hold-missed-only.rst``,
 r22's is ``r22-outline-inset.rst``, and r23 and r24 share
 ``r23-hold-at-every-corner.rst`` with the trials behind them, and r25a to r25
-share ``r25-clock-tree-and-scan-enable.rst`` with the trials x11 to x23. From r23 on,
+share ``r25-clock-tree-and-scan-enable.rst`` with the trials x11 to x23, and
+r26 shares ``r26-area-recovery.rst`` with the trials x27 to x34. From r23 on,
 the routed figures come from the open extractor, which reads as sign-off
 does, and hold is the worst of SS, TT and FF.
 
@@ -59,6 +60,7 @@ x31   final      shrink, hold floor      +10.1 (ext)   0         +3.5     15 edg
 x32   final      shrink margin 40 ps     +30.8 (ext)   0         +3.6     15 edges    n/r      16,301 (62.4%)  99,641, 22,169
 x33   final      hold reference by SDC   +30.7 (ext)   0         +2.7     15 edges    n/r      16,302 (62.4%)  99,637, 22,169
 x34   final      second FF hold pass     +30.8 (ext)   0         +5.5     15 edges    n/r      16,302 (62.4%)  99,658, 22,169
+r26   final      x34 rebuilt, release    +30.8 (ext)   0         +5.5     15 edges    0        16,302 (62.4%)  99,658, 22,169
 ====  =========  ======================  ============  ========  =======  ==========  =======  ==============  ===============
 
 Sign-off runs of the first full pass: run 1 on r12, run 2 on r13 (complete,
