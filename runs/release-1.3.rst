@@ -135,3 +135,10 @@ sign-off reads only those. The rewritten ``8_grt.def`` equals trial x34's
 byte for byte, and ``10_recover``'s report equals x34's. It loaded the machine
 for those 15 minutes beside the release run. The pictures were then drawn with
 the rule's commands directly.
+
+Release run
+-----------
+
+``make release SIGNOFF_JOBS=12`` started on the same build at 11:35, with
+``runs/signoff.csv`` as committed. It had not ended when this record was
+written.
