@@ -135,6 +135,24 @@ ran alone once more, at 3eea1b0 from 05:17:34 UTC. It passed 10 of 10 steps in
 563 s (455 s before), beside the flow and not on the longest chain, which
 ended with the routed checks at 1,488 s.
 
+Release 1.3
+-----------
+
+At 97618c3 (release 1.3's flow with its records), ``.ci/run`` ran in a fresh
+clone with an empty HOME from 12:15 UTC, beside the release run's last
+single-threaded audits, and passed 10 of 10 steps in 2,167 s, over the
+30-minute aim. It was not run alone. Its final DEF and netlist equal the
+release build's byte for byte. The flow to the final netlist took 960 s
+(532 s alone at 3eea1b0), with the downsizing stage, the second FF hold pass
+and their two extractions, and the final timing 336 s (127 s), now in
+OpenROAD's timer, whose three sessions each read the final DEF for about two
+minutes. The routed checks, on the longest chain, then ended at 2,161 s::
+
+   --- final: passed (170 to 1130 s)
+   --- final-timing: passed (1169 to 1505 s)
+   --- routed-checks: passed (1130 to 2161 s)
+   10 passed, 0 failed
+
 What was not checked
 --------------------
 

@@ -98,7 +98,8 @@ scan_en to the farthest SE pin    721.0 ps              713.6 ps
 global route overflow             16 edges, 2 tracks    15 edges, 2 tracks
 flow's final slack against        within 0.2 ps         equal
 sign-off's
-CI alone                          1,501 s (e08e0ab)     @CI@
+CI                                1,501 s alone         2,167 s beside the
+                                  (e08e0ab)             release run (97618c3)
 ================================  ====================  ====================
 
 The outline, notch, pins, pin order and hand-off SDC budgets are 1.2's. The
@@ -119,7 +120,11 @@ Aims
   in both modes (+5.5 ps at FF, the thinnest), port registers within 33.9 ps,
   IR drop within 3%, SLVT 2.3%, member access and header to key latencies as
   1.2 (own latency check passes), the scan enable tree at 713.6 ps (within
-  1.5 ns), global route overflow 15 edges (not above 16). CI: see below.
+  1.5 ns), global route overflow 15 edges (not above 16).
+- CI near its 30-minute aim alone: not shown. It passed 10 of 10 in 2,167 s
+  beside the release run and was not run alone; the flow's new stages and
+  the final timing in OpenROAD added about 9 minutes to its longest chain
+  (``ci-time.rst``).
 
 Incident during the release run
 -------------------------------

@@ -94,6 +94,9 @@ Missed, with their reasons in the release record:
   worked on again; no own clock trunk was tried.
 - **FF hold** ends at +5.5 ps, half a picosecond over the specification's
   5 ps.
+- **CI** passed 10 of 10 in 2,167 s beside the release run, over its
+  30-minute aim, and was not run alone ([runs/ci-time.rst](runs/ci-time.rst)).
+  The new flow stages and the final timing in OpenROAD lengthened it.
 
 Still open:
 
