@@ -147,3 +147,35 @@ Release run
 ``make release SIGNOFF_JOBS=12`` started on the same build at 11:35, with
 ``runs/signoff.csv`` as committed. It had not ended when this record was
 written.
+
+Fourth draw
+-----------
+
+``signoff run signoff/maardu_ecmp.toml --only drc,mutants --seed 13 -j 8
+--out build/signoff-draw13`` ran on the release build from 12:52, after CI and
+beside the release run. Seed 13 had not been used.
+
+Its drc check passed (3 of 3 items, 1,918 s) on 211 windows. Compared by
+their shapes (``scripts/drc_windows.py``), the whole run and the release run
+drew the same 211 windows and the fourth draw shares 116 of its 211 with
+them, so it added 95: r26 has passed the deck on 306 of the die's 1,053
+windows. The 308 windows of 1.2 were on r25's layout and do not carry over to
+r26.
+
+Its mutants check passed (2 of 2 items): 26 of 30 mutants of the whole design
+and 19 of 20 of the control logic caught, 86.7% and 95.0% by the locked bench
+alone. Five survived every bench, the extra benches included::
+
+   15  (all)      rtl/ecmp_carry_save_level.sv:24: bit 0 of a constant inverted in 'first ^ second ^ third',
+                  in lane 3's member index, third level, adder 0
+   17  (all)      rtl/ecmp_clock_gate.sv:9: bank group 0 SRAM 0's clock inverted at pin CLK of
+                  bank group 3's pending gate
+   23  (all)      rtl/ecmp_bank_group.sv:54: bank group 1's address_member[4] stuck at 0 in
+                  'write_address == lookup_word' (fill_next)
+   30  (all)      rtl/ecmp_bank_group.sv:276: bank group 1's pending_data[20] stuck at 0 in the access
+                  bypass (early_entry)
+   109 (control)  rtl/ecmp_bank_group.sv:73: bank group 2's drain stuck at 1 in '~drain'
+                  (request_pending_match)
+
+No test was written for them in this pass; they stay open as the draw's
+survivors, each needing a better test (below, Open).

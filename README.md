@@ -57,7 +57,7 @@ specification's.
 | header registered to key registered | at most 5 cycles | 4 cycles on every lane (own latency check on the final netlist) | r26 |
 | member access, request to data back | at most 4 cycles | 4 cycles for every lane and bank group (own latency check) | r26 |
 | throughput | 4 lookups per cycle | 4.0 (`bench_lookups_per_cycle`, sign-off goal) | 1.3 run |
-| routing | clean, M1 to M7 only | 0 router violations, sign-off routing and drc pass (the deck ran on 211 of the die's 1053 windows, `--seed` draws others), lvs passes with the GDS's metal and vias traced to every pin (the kit has no LVS deck and no device is extracted) | 1.3 run |
+| routing | clean, M1 to M7 only | 0 router violations, sign-off routing and drc pass (the deck passed on 306 of the die's 1,053 windows over the whole run and the seed-13 draw, `--seed` draws others), lvs passes with the GDS's metal and vias traced to every pin (the kit has no LVS deck and no device is extracted) | 1.3 run |
 | static IR drop | within 3% per rail | 2.20% on VDD (15.4 mV of 0.70 V at TT, at (44.8, 252.2) um), 1.88% on VSS (13.2 mV) | 1.3 run |
 | port registers | within 5% of the period (33.9 ps) of the mean at every corner | at most 28.3 / 21.8 / 18.0 ps (SS / TT / FF) from the mean, 0 of 2,800 port registers over, clock pin slew 22.6 ps at TT (limit 60 ps) | 1.3 run |
 | slew, capacitance | Liberty's limits | sign-off electrical pass, 13 items, every mode and corner | 1.3 run |
@@ -99,6 +99,11 @@ Missed, with their reasons in the release record:
   The new flow stages and the final timing in OpenROAD lengthened it.
 
 Still open:
+
+- **Survivors of the fourth draw.** Five mutants of the `--seed 13` draw on
+  the 1.3 build survive every bench (four of the whole design, one of the
+  control logic); no test answers them yet
+  ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 - **Global route overflow** of 15 gcell edges up to 2 tracks over in r26,
   which the detailed router clears, and the **IPv4 fragment flag** at header
