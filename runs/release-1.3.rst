@@ -6,7 +6,7 @@ machine in a fresh clone at commit b3d8f01 (the release commit), with
 ``build/`` linked to an empty folder, an empty HOME, and the session's trial
 builds deleted first. It ran from 08:46 to 11:35 and wrote
 ``runs/signoff.csv``, which is committed. ``make release SIGNOFF_JOBS=12``
-started on the same build at once (below).
+then ran on the same build and passed with 30 (below).
 
 Results
 -------
@@ -144,9 +144,15 @@ the rule's commands directly.
 Release run
 -----------
 
-``make release SIGNOFF_JOBS=12`` started on the same build at 11:35, with
-``runs/signoff.csv`` as committed. It had not ended when this record was
-written.
+``make release SIGNOFF_JOBS=12`` ran on the same build from 11:35 to 13:43
+(2 h 8 min), with ``runs/signoff.csv`` as committed, beside the incident below
+for its first 15 minutes and beside CI and the fourth draw in its last hour::
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 923 s
+   PASS  drc          3 of 3 items passed, 2336 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS maardu_ecmp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Fourth draw
 -----------

@@ -78,7 +78,9 @@ passed and was not run again; see ``release-1.1.rst``. Release 1.2:
 whole run, started again once the hand-off SDC files were committed, ended
 SIGNOFF PASS with 29 passed; its release run on that build then passed
 with 30 (2 h 0 min, CI and a third draw beside its last hour); see
-``release-1.2.rst``. The third draw (``--only drc,mutants --seed 12``) and
+``release-1.2.rst``. Release 1.3: ``make signoff --record`` from a clean
+clone rebuilt x34 as r26 (whole run SIGNOFF PASS, 29 passed), and its release
+run passed with 30 (2 h 8 min); see ``release-1.3.rst``. The third draw (``--only drc,mutants --seed 12``) and
 the tests that answer its survivors are in ``draw-12-survivors.rst``. Slack checks of
 trial layouts (``--only slack``): x1c (shift hold -34.5 ps on one ``SE`` pin)
 and r24a (pass), in ``r23-hold-at-every-corner.rst``; x26 (pass, setup +30.2 ps and

@@ -26,9 +26,9 @@ configuration engine, and the notch is dark.*
 | 1.3 | `b3d8f01` | cells back to 62% of the free area on 1.2's outline and pins (downsizing stage, larger hold delay cells before new ones, a second FF hold pass), flow's final timing equal to sign-off's, utilization check held to the specification's band, layout of run r26 |
 
 **Release 1.3 is signed off.** `make signoff` ran alone on the machine in a
-fresh clone at `b3d8f01` and ended SIGNOFF PASS with 29 passed. The release
-run (`make release`) on the same build was started at once and had not ended
-when this was written.
+fresh clone at `b3d8f01` and ended SIGNOFF PASS with 29 passed, and the
+release run (`make release`) on the same build ended SIGNOFF PASS with 30
+passed, its record check holding the figures to `runs/signoff.csv`.
 The release records are [runs/release-1.3.rst](runs/release-1.3.rst), which
 holds the before-and-after table of 1.2 and 1.3, and, for the earlier
 releases, [runs/release-1.0.rst](runs/release-1.0.rst),
