@@ -49,7 +49,7 @@ between the two registers' FF arrivals. We did not print that gap itself; the
 fix below removes the difference.
 
 A first try at the fix read the SDC before the SPEF, and the register that the
-SDC's helper chose from arrivals without wires gave FF hold 2.5 ps on both x26
+SDC's at_mean_arrival chose from arrivals without wires gave FF hold 2.5 ps on both x26
 and r25. The parasitics must be read first.
 
 Fix
