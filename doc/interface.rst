@@ -60,9 +60,12 @@ ports                  timing (functional mode)         pins
 ``clk``                                                 east edge, mid-spine
 =====================  ===============================  =========================
 
-In scan shift (10 ns) every port has a budget of 3 ns in and out. Every input
-goes straight into a register at its pin and every output leaves from a
-register, so the budgets do not depend on the logic behind them.
+In scan shift (10 ns) every port has a budget of 3 ns in and out. The header
+data inputs go straight into registers beside their pins, and the results
+leave from registers beside theirs. ``hdr_valid`` also enables its lane's input
+clock gate, and the configuration and scan ports reach their registers through
+a few gates and a long wire, which their budgets allow for (integration notes,
+section Port budgets).
 
 Lanes
 -----
@@ -89,10 +92,13 @@ The master may hold ``cfg_out_ready`` low for any time, and ``cfg_in_valid`` low
 between beats.
 
 With idle lanes, a register write takes the next packet 3 edges after its data
-beat, a member write 5, a group write 13, and a read returns its response
-header within about 6 edges. A read response leaves one idle cycle between its
-header beat and its data beat, and ``cfg_in_ready`` rises at the edge after the
-last response beat is transferred. Under full traffic, writes and reads
+beat, a member write 5 and a group write 13. With ``C`` the edge that accepts a
+packet's ``last`` beat and the lanes idle, a group or member read offers its
+response header after edge ``C + 6``, and a register read, and every packet
+that fails, offers its response header after edge ``C + 2``. A read response
+leaves one idle cycle between its header beat and its data beat. After every
+response, error and BUSY responses included, ``cfg_in_ready`` rises at the edge
+after the last response beat is transferred. Under full traffic, writes and reads
 wait for a free macro cycle in each copy, as the specification describes.
 
 Requests that meet
@@ -112,7 +118,8 @@ register write, headers in flight        each header uses old or new values by t
                                          specification, section Register sampling; never a mix of an old
                                          locator length with a new prefix
 configuration under full traffic         writes complete once each copy finds a free macro cycle; reads
-                                         take one; a read with none after 64 cycles gets BUSY
+                                         take one; a read with none from ``C + 3`` to ``C + 64`` gets
+                                         BUSY (specification, section Configuration reads)
 group write, then member write           a header that read the old group entry never sees the later
                                          member write (the group write completes 10 cycles after its load)
 ``cfg_out_ready`` held low               the response waits; no new packet is accepted; lookups go on

@@ -135,7 +135,8 @@ transport    destination port           ``B(T+2)``, ``B(T+3)``
 ===========  =========================  =========================================
 
 IPv4 addresses enter the key in IPv4-mapped form (80 zero bits, 16 one bits,
-then the 32-bit address, for example ``::ffff:10.0.0.1``). Ports are taken only
+then the 32-bit address, for example ``::ffff:10.0.0.1``). An absent IPv4
+address enters the key as 128 zero bits, without the mapped form. Ports are taken only
 when the protocol is 6 (TCP), 17 (UDP) or 132 (SCTP), the protocol field itself
 is present, the transport header directly follows the inner IP header (the IPv6
 Next Header or IPv4 protocol is that transport), and both port fields lie within
@@ -268,14 +269,21 @@ to 3, which are then rewritten for another group).
 Each copy also keeps a word hold: the address and data of the last word that a
 lookup read from its macros. A lookup of that same word is served from the
 hold, and the macro is left free for a drain or a configuration read. The hold
-is cleared at every pending load and every drain of its copy, a hold fill for
-the pending word is dropped, and a pending word always takes priority over the
+is cleared at every pending load and every drain of its copy, and the clear
+wins over a fill at the same edge. A hold fill for the pending word is dropped, and a pending word always takes priority over the
 hold. A lookup of the word that the lookup one cycle ahead reads from the macro
 also counts as a hold hit, since that word lands in the hold at its own macro
 edge. So a write under traffic that repeats one word of the same macro drains
-two cycles after its load. With the hold, traffic that repeats one word never blocks a write or a
-read, and a drain is held back only by traffic that reads different words of
-the pending word's macro in every cycle. A write that is held back stays
+two cycles after its load. With the hold, traffic in which every lane repeats
+the same one word never blocks a write or a read, and a drain is held back only
+by traffic that reads different words of the pending word's macro in every
+cycle. Traffic in which the lanes repeat different words of one macro is such
+traffic: the rotation gives each bank group a different one of those words in
+every cycle, so no lookup hits the hold, and that macro's writes are held back,
+and its reads end BUSY, for as long as the traffic lasts. With four lanes, one
+flow per lane whose members lie in four rows of one member macro is enough;
+with two lanes, two such flows on random members share a member macro once in
+eight. A write that is held back stays
 visible through the bypass, and the configuration channel waits for it.
 
 The kit's macro models give unknown read data after a cycle in which the chip
@@ -291,10 +299,15 @@ Configuration reads
 A read of member copy ``c`` waits for a cycle in which bank group ``c``'s lookup
 does not need the macro that holds the word, reads it through a second entry
 and macro select into a configuration read register, and returns that entry. A
-read of group copy ``c`` does the same with lane ``c``'s macro pair. A read whose
-word has not come back 64 cycles after it started ends with a BUSY response.
-Under any traffic that spreads over more than one word of a macro this happens
-only in contrived patterns, and a read repeated later finds its slot.
+read of group copy ``c`` does the same with lane ``c``'s macro pair. With ``C`` the
+edge that accepts the read's beat, the read takes the first macro edge from
+``C + 3`` to ``C + 64`` at which its copy's lookup leaves the macro free, and
+offers its OK response header after the third edge after that macro edge. If
+there is no such edge, it offers its BUSY response header after edge ``C + 67``.
+So a single free macro edge at ``C + 64`` gives OK, and one at ``C + 65`` gives
+BUSY. Traffic in which the lanes repeat different words of one macro leaves that
+macro no free edge (section Table writes, bypass and drain), and every read of
+it ends BUSY while that traffic lasts; a read repeated after it finds its slot.
 
 Configuration
 -------------
@@ -428,9 +441,10 @@ reset three edges after the edge that samples the pin. In edges:
   ``E + 2``, and a header or configuration beat presented in the cycle that ends
   at ``E + 3`` is accepted. A header at edge ``E + 2`` is ignored.
 
-Results of headers already in the pipeline may leave in the three cycles before
+Results of headers already in the pipeline leave in the three cycles before
 reset takes hold. The minimum reset is 8 cycles at the pin, which clears every
 stage of the 13-stage pipeline because all valid bits are cleared together.
+Any high time between two resets is allowed.
 
 Reset clears the valid bit of every pipeline stage, the rotation counter, the
 configuration engine (a packet in progress is lost, a response in progress is
@@ -624,10 +638,12 @@ better than sign-off at FF on the same layout (run r21).
 
 At SS, 0.63 V and 100 C, with 5% derates, 10% on the typical-only SRAM views and
 20 ps of setup uncertainty, a cycle leaves about 600 ps. Header inputs arrive
-300 ps and configuration inputs 270 ps after the clock, so every input goes
-straight into a register at its pin. Results must be stable 340 ps and
-configuration outputs 270 ps before the next edge, so every output leaves from
-a register at its pin. The SRAM read (about 240 ps with derate), up to about
+300 ps and configuration inputs 270 ps after the clock; results must be stable
+340 ps and configuration outputs 270 ps before the next edge. The header data
+inputs go straight into registers beside their pins, and the results leave
+from registers beside theirs. ``hdr_valid`` also enables its lane's input clock
+gate, and the configuration and scan ports reach their registers through a few
+gates and a long wire, which their budgets allow for. The SRAM read (about 240 ps with derate), up to about
 170 um of channel wire and two multiplexer levels fit in one cycle. Cells are
 LVT by default, with SLVT on at most 28% of them.
 
