@@ -18,17 +18,26 @@ channel mouths and the configuration engine. Every north channel lines up with
 a south one, so all of them open onto the spine.
 
 The table gives each bank group's distance from the crossbar and its worst
-setup slack at SS, from ``make bank-group-table`` on the final layout of r25
-(extracted parasitics).
+setup slack at SS over the paths that start or end at its macros and
+registers, from ``make bank-group-table`` on the final layout of r26, release
+1.3 (extracted parasitics, propagated clocks; the layout rebuilt by
+``make layout`` at ``8bcf5d8``, with final timing equal to the release's at
+every corner). The slacks are estimates, since the groups' paths through the
+macros rest on their typical-only view, derated by 10% at SS.
 
 ==========  ==============================  =============  ========================
 bank group  farthest pin from the crossbar  distance (um)  worst setup slack (ps)
 ==========  ==============================  =============  ========================
-BG0         ``g_macro[2]/addr_in[0]``       287.6          89.0
-BG1         ``g_macro[2]/addr_in[0]``       214.7          101.2
-BG2         ``g_macro[2]/addr_in[0]``       141.9          93.6
-BG3         ``g_macro[2]/addr_in[0]``       244.1          69.6
+BG0         ``g_macro[2]/addr_in[0]``       287.6          62.3
+BG1         ``g_macro[2]/addr_in[0]``       214.7          58.4
+BG2         ``g_macro[2]/addr_in[0]``       141.9          68.1
+BG3         ``g_macro[2]/addr_in[0]``       244.1          30.8
 ==========  ==============================  =============  ========================
+
+BG3's worst path, the design's worst at SS, runs from the register that picks
+a 32-bit entry of macro 3's read word to the group's read data register; the
+read from macro 3 itself to that register has 37.0 ps (the flow's final SS
+report of the same layout).
 
 The crossbar's cells settle at the spine's east end (centroid at (238.0,
 194.0) um), near the result pins, and not below the notch's corner as the plan
@@ -38,26 +47,26 @@ below the corner by a region, the farthest group's distance fell from 274 to
 and BG3 from -22 to 0 ps on placement estimates, in the record of r16). The
 spine at the corner then overflowed global routing by 142 edges (26 x 18 um
 region) and 200 edges (44 x 30 um), against 24 without it. Routing decided
-it. On the routed layout every group has at least 69.6 ps of setup slack
-without the region (r25, where r24 had 35.0 ps). The run record is `r16: clock tree, scan
+it. On the routed layout of r26 every group has at least 30.8 ps of setup
+slack without the region. The run record is `r16: clock tree, scan
 order and hold repair reworked; trials behind it
 <../runs/r16-tree-and-hold.rst>`_.
 
 The `congestion map of the global route <global_route_congestion.png>`_ of
-run r25 shows the few gcell edges left over capacity. They lie where the west
+run r26 shows the 15 gcell edges left over capacity. Most lie where the west
 band meets the macro columns, at the heights of the gaps between stacked
-macros.
+macros; two lie at the foot of the north block, on the spine.
 
-The layout picture in the README shows the routed design of run r25, release
-1.2. It was made with the commands of ``make readme-picture``, from
-``scripts/layout_picture.tcl``, on a build of r25 whose final DEF equals the
-release build's byte for byte.
+The layout picture in the README shows the routed design of run r26, release
+1.3. It was made with the commands of ``make readme-picture``, from
+``scripts/layout_picture.tcl``, on the release build's final DEF, and the same
+commands on the rebuild at ``8bcf5d8`` draw it pixel for pixel.
 
 The outline of each release comes from ``flow/1_floorplan.tcl``. The
 specification's ceiling is 105,300 um2.
 
 +----------------------------+--------------------------------+------------------------------------+
-| figure                     | 1.0 (r21)                      | 1.1 and 1.2 (r24, r25)             |
+| figure                     | 1.0 (r21)                      | 1.1 to 1.3 (r24 to r26)            |
 +============================+================================+====================================+
 | bounding box               | 268.272 x 381.240 um, 102,276  | 267.894 x 381.240 um, 102,132 um2  |
 |                            | um2                            |                                    |
@@ -82,7 +91,8 @@ specification's ceiling is 105,300 um2.
 | and hold buffers           |                                |                                    |
 +----------------------------+--------------------------------+------------------------------------+
 | utilization of the free    | 62.1% planned, 60.5% at the    | 62.0% planned, 61.7% (r24) and     |
-| area                       | end of the flow                | 63.4% (r25) at the end of the flow |
+| area                       | end of the flow                | 63.4% (r25) and 62.4% (r26) at the |
+|                            |                                | end of the flow                    |
 +----------------------------+--------------------------------+------------------------------------+
 
 Flow

@@ -64,6 +64,41 @@ specification's.
 | power | no limit, workload at 678 ps | 274.3 mW at TT on the workload (1.2: 275.7 mW), 86.3 mW of it outside the macros (1.2: 87.6 mW) and 22.3 mW in the clock buffers and gates, summed from sign-off's per-instance power (an estimate, the SRAM views being typical-only) | 1.3 run |
 | equivalence | final netlist equal to the RTL | sign-off equiv proves 22169 of 22169 registers' next states equal to the synthesised netlist, and rtl proves 21267 of 22169 registers' next states and 287 of 287 outputs equal to the RTL, with 0 differences in 64 random runs of 20000 cycles (both with scan_en at 0 and the 24 scan outputs not compared), and the own proof of the final netlist runs in CI | 1.3 run |
 
+## Floorplan
+
+The 40 SRAM macros, about 50,000 um2, set the outline. They stand in pairs
+face to face around 3 um pin channels, two tiers high: the south block holds
+bank groups BG0 to BG2, and the north block, beside the notch, the group
+table and BG3. Every north channel lines up with a south one, so all of them
+open onto the spine between the blocks, which carries the crossbar, each bank
+group's registers at its channel mouths and the configuration engine. The
+lanes fill the west band beside their header pins, and the results leave on
+the east edge below the notch. The crossbar's cells settle at the spine's
+east end, near the result pins. Holding them below the notch's corner
+shortened the far groups' wires but overflowed global routing there by 142
+to 200 gcell edges (run r16), so placement keeps them free. The
+[implementation notes](doc/implementation.rst), section Floorplan, give the
+dimensions.
+
+Each bank group's distance from the crossbar (Manhattan, from the centroid of
+its cells to the group's farthest clock or address pin) and its worst setup
+slack at SS over the paths that start or end at its macros and registers,
+from `make bank-group-table` on r26's routed layout with extracted
+parasitics (rebuilt by `make layout` at `8bcf5d8`, final timing equal to
+release 1.3's at every corner). The slacks are estimates, since the paths
+through the macros rest on their typical-only view, derated by 10%.
+
+| bank group | farthest pin | distance (um) | worst setup slack at SS (ps, estimate) |
+|---|---|---|---|
+| BG0 | `g_macro[2]/addr_in[0]` | 287.6 | 62.3 |
+| BG1 | `g_macro[2]/addr_in[0]` | 214.7 | 58.4 |
+| BG2 | `g_macro[2]/addr_in[0]` | 141.9 | 68.1 |
+| BG3 | `g_macro[2]/addr_in[0]` | 244.1 | 30.8 |
+
+BG3's worst path, the design's worst, runs from the register that picks a
+32-bit entry of macro 3's read word to the group's read data register; the
+read from macro 3 itself has 37.0 ps.
+
 ## Closed and open
 
 Release 1.3 brought the cells back into the specification's band on 1.2's
