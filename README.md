@@ -80,12 +80,12 @@ to 200 gcell edges (run r16), so placement keeps them free. The
 [implementation notes](doc/implementation.rst), section Floorplan, give the
 dimensions.
 
-Each bank group's distance from the crossbar (Manhattan, from the centroid of
-its cells to the group's farthest clock or address pin) and its worst setup
-slack at SS over the paths that start or end at its macros and registers,
-from `make bank-group-table` on r26's routed layout with extracted
-parasitics (rebuilt by `make layout` at `8bcf5d8`, final timing equal to
-release 1.3's at every corner). The slacks are estimates, since the paths
+The table gives each bank group's distance from the crossbar (Manhattan, from
+the centroid of the crossbar's cells to the group's farthest clock or address
+pin) and its worst setup slack at SS over the paths that start or end at its
+macros and registers. It comes from `make bank-group-table` on r26's routed
+layout with extracted parasitics (rebuilt by `make layout` at `8bcf5d8`,
+final timing equal to release 1.3's at every corner). The slacks are estimates, since the paths
 through the macros rest on their typical-only view, derated by 10%.
 
 | bank group | farthest pin | distance (um) | worst setup slack at SS (ps, estimate) |
