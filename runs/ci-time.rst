@@ -153,6 +153,21 @@ minutes. The routed checks, on the longest chain, then ended at 2,161 s::
    --- routed-checks: passed (1130 to 2161 s)
    10 passed, 0 failed
 
+Alone, after release 1.3
+------------------------
+
+At ea8c599 (release 1.3's flow; only documents changed since), ``.ci/run``
+ran in a fresh clone with an empty HOME and no other run on the machine, and
+passed 10 of 10 steps in 1,142 s, under the 30-minute aim. Its final DEF and
+netlist equal those of a ``make layout`` of the same flow at 8bcf5d8 byte for
+byte, whose final timing equals release 1.3's at every corner::
+
+   --- bench: passed (0 to 348 s)
+   --- final: passed (75 to 619 s)
+   --- final-timing: passed (639 to 830 s)
+   --- routed-checks: passed (619 to 1137 s)
+   10 passed, 0 failed
+
 What was not checked
 --------------------
 

@@ -121,6 +121,9 @@ Closed in 1.3:
   changes on estimates; a second FF pass now repairs on extracted routes
   ([r26 record](runs/r26-area-recovery.rst)).
 - **Power outside the macros** fell from 87.6 to 86.3 mW on the workload at TT, below 1.2's figure; the clock network's part is 22.3 mW (22.2 mW in 1.2).
+- **CI time.** Alone in a fresh clone at `ea8c599` (1.3's flow), CI passed 10
+  of 10 in 1,142 s, under the 30-minute aim; beside the release run it had
+  taken 2,167 s ([runs/ci-time.rst](runs/ci-time.rst)).
 
 Missed, with their reasons in the release record:
 
@@ -129,9 +132,6 @@ Missed, with their reasons in the release record:
   worked on again; no own clock trunk was tried.
 - **FF hold** ends at +5.5 ps, half a picosecond over the specification's
   5 ps.
-- **CI** passed 10 of 10 in 2,167 s beside the release run, over its
-  30-minute aim, and was not run alone ([runs/ci-time.rst](runs/ci-time.rst)).
-  The new flow stages and the final timing in OpenROAD lengthened it.
 
 Still open:
 
